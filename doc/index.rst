@@ -18,6 +18,7 @@ SRAMs and about 32,000 cells, in a 64-pin QFN.
    floorplan
    pads
    integration
+   board_timing
    design_review
 
 Operation

@@ -29,13 +29,13 @@ to 10 MHz and should idle low between transactions.
      - input valid from 2 ns to 16 ns after the edge
    * - ``out_*``
      - ``sclk`` rising
-     - output valid at most 21 ns after the edge, into 10 pF
+     - output valid at least 21 ns before the next edge, into 10 pF
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sck`` rising
      - input valid from 0 ns to 45 ns after the edge
    * - ``spi_miso``
      - ``spi_sck`` rising
-     - output valid at most 35 ns after the edge
+     - output valid at least 35 ns before the next rising edge
    * - ``rst_n``, ``irq``
      - none
      - asynchronous
@@ -43,9 +43,11 @@ to 10 MHz and should idle low between transactions.
 The budgets assume a board load of 10 pF on every output and an input
 driver as strong as ``sg13g2_buf_4``. In scan shift the tester drives every
 input between 2 ns and 10 ns after the rising edge of ``clk`` and strobes
-every output 10 ns before the next edge, at 25 MHz. The achieved setup, hold
-and clock-to-out of every pad at both corners will be given in the board
-timing sheet once the layout is timed with extracted parasitics.
+every output 5 ns before the next rising edge, at 25 MHz. The strobe stands
+late in the cycle because ``spi_miso`` is launched by the falling edge in
+scan shift too, and settles about 30 ns after the rising edge into 10 pF at
+the slow corner. The setup, hold and output delays that the routed chip
+achieves at every pad, at both corners, are in :doc:`board_timing`.
 
 Start-up
 --------

@@ -40,6 +40,8 @@ driver = "sg13g2_buf_4"
 load_ff = 10000
 
 # Tester budget of the scan ports
+# The tester drives inputs 2 ns to 10 ns after the clk edge and strobes
+# outputs 5 ns before the next one.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -47,7 +49,7 @@ input_ns = [2.0, 10.0]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 
 # Tester budget of the functional ports in scan shift
 [[timing.port]]
@@ -73,17 +75,17 @@ input_ns = [2.0, 10.0]
 [[timing.port]]
 name = "out_*"
 modes = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "spi_miso"
 modes = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "irq"
 modes = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 
 [[timing.macro_pin]]
 name = ["pad_out_data_*/pad", "pad_out_valid/pad", "pad_out_frame/pad", "pad_irq/pad", "pad_spi_miso/pad", "pad_scan_out_*/pad"]

@@ -6,6 +6,7 @@ read_db $flow_out/4_2_cts.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
+set_repair_limits
 source $platform_dir/setRC.tcl
 set_signal_layers
 set block [ord::get_db_block]
@@ -36,10 +37,11 @@ puts "Repair: before, setup WNS [format %.3f [sta::worst_slack -max -scene slow]
 repair_design
 
 # Repair setup, then hold at both corners
-# A small hold margin covers the step from placement parasitics to the
-# extracted ones.
+# The hold margin covers the step from placement parasitics to the
+# extracted ones. With 0.03 ns, the coefficient SRAMs' data inputs still
+# missed hold by up to 25 ps after routing.
 repair_timing -setup -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 
 connect_supplies
 detailed_placement

@@ -6,6 +6,7 @@ read_db $flow_out/4_3_repair.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/shift.sdc
+set_repair_limits
 source $platform_dir/setRC.tcl
 set_signal_layers
 set block [ord::get_db_block]
@@ -26,7 +27,7 @@ puts "Shift repair: before, setup WNS [format %.3f [sta::worst_slack -max -scene
 # Repair hold at both corners
 # In shift the chains cross from the SCLK and SPI trees into clk, and
 # neighbours in a chain share no logic, so these paths only get hold cells.
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 
 connect_supplies
 detailed_placement

@@ -7,6 +7,7 @@ read_db $flow_out/4_4_repair_shift.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
+set_repair_limits
 source $platform_dir/setRC.tcl
 set_signal_layers
 set block [ord::get_db_block]

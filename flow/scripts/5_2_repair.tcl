@@ -6,6 +6,7 @@ read_db $flow_out/5_1_groute.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
+set_repair_limits
 source $platform_dir/setRC.tcl
 set_signal_layers
 set block [ord::get_db_block]
@@ -37,14 +38,14 @@ set_global_routing_layer_adjustment Metal5 0.15
 estimate_parasitics -global_routing
 puts "Repair: before repair, setup WNS [format %.3f [sta::worst_slack -max -scene slow]] ns,\
     hold WNS [format %.3f [sta::worst_slack -min -scene slow]] / [format %.3f [sta::worst_slack -min -scene fast]] ns"
-repair_design
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report_dir/5_2_congestion.rpt
@@ -55,6 +56,21 @@ if {$overflow eq "unread"} {
     error "no total overflow in the incremental global route log"
 }
 puts "Repair: overflow $overflow after repair"
+
+# Route every net again if the incremental route overflowed
+# The incremental route keeps the other nets' routes, so a hot spot near the
+# new cells can stay. A full route spreads them again.
+if {$overflow > 0} {
+    utl::teeStringBegin
+    global_route -allow_congestion -verbose -congestion_report_file $report_dir/5_2_congestion.rpt
+    set route_log [utl::teeStringEnd]
+    set overflow "unread"
+    regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+    if {$overflow eq "unread"} {
+        error "no total overflow in the global route log"
+    }
+    puts "Repair: overflow $overflow after a full global route"
+}
 
 # Time the routed estimate
 estimate_parasitics -global_routing

@@ -6,6 +6,7 @@ read_db $flow_out/5_2_repair.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/shift.sdc
+set_repair_limits
 source $platform_dir/setRC.tcl
 set_signal_layers
 set block [ord::get_db_block]
@@ -27,8 +28,8 @@ set_global_routing_layer_adjustment Metal5 0.15
 estimate_parasitics -global_routing
 puts "Shift repair: before, hold WNS [format %.3f [sta::worst_slack -min -scene slow]] / [format %.3f [sta::worst_slack -min -scene fast]] ns"
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report_dir/5_3_congestion.rpt

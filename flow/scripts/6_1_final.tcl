@@ -1,11 +1,16 @@
 # Final database, views and reports
 
 source flow/scripts/setup.tcl
+source flow/scripts/extract.tcl
 set_thread_count $::env(BACK_THREADS)
-read_db $flow_out/5_4_droute.odb
+read_db $flow_out/5_5_eco.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
+
+# Report against the library's default slew and capacitance limits
+set_max_transition 2.5074 [current_design]
+set_max_capacitance 0.3 [current_design]
 source $platform_dir/setRC.tcl
 set_signal_layers
 set block [ord::get_db_block]
@@ -25,7 +30,7 @@ puts "Final: wrote $flow_out/final.odb, final.def and final.v"
 
 # Count the router's markers
 set markers 0
-set drc_file $report_dir/5_4_drc.rpt
+set drc_file $report_dir/5_5_drc.rpt
 if {![file exists $drc_file]} {
     error "no router report $drc_file"
 }
@@ -38,8 +43,7 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_out/final.spef
+read_extracted $flow_out/final.spef
 
 # Area without fill
 set cell_area 0.0

@@ -75,10 +75,11 @@ run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "sealring.py"
      "-rd", f"offset_x={die.left:.3f}", "-rd", f"offset_y={die.bottom:.3f}",
      "-rd", "input=" + pinned, "-rd", "output=" + sealed], env=environment)
 
-# Fill the metals
+# Fill every layer that the density rules count
 # The kit's Activ and GatPoly fill does not finish on a die of this size in
-# the time of a run, so only the metals are filled here.
+# the time of a run, and its metal fill leaves the spine's windows under 25%,
+# so the tiles come from an own script.
 final = os.path.join(flow_out, "final.gds")
-run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
-     "-rd", "output_file=" + final, "-rd", "no_activ", sealed], env=environment)
+run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "fill_tiles.py"),
+     sealed, final, "4"])
 print(f"GDS: wrote {final} ({os.path.getsize(final)} bytes)")

@@ -1,6 +1,7 @@
 # Clock insertion delay and skew
 
 source flow/scripts/setup.tcl
+source flow/scripts/extract.tcl
 set_thread_count $::env(BACK_THREADS)
 
 set odb $::env(CLOCK_ODB)
@@ -25,7 +26,7 @@ puts "Clock report: mode $mode at the slow corner, $parasitics parasitics"
 set ::clock_tree_built 1
 read_sdc flow/sdc/$mode.sdc
 switch $parasitics {
-    extracted {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
+    extracted {read_extracted [file rootname $odb]_clock_$mode.spef}
     global_routing {estimate_parasitics -global_routing}
     placement {estimate_parasitics -placement}
     default {error "unknown parasitics $parasitics"}

@@ -35,12 +35,23 @@ proc read_corners {} {
     }
 }
 
+# Tighten the repair targets
+# The cells' pins carry no slew or capacitance limit of their own, so the
+# timer sees none, while sign-off holds every pin to the library defaults
+# (2.507 ns and 300 fF). Repair aims 20% below them, which leaves room for
+# the step from estimated to extracted wires.
+proc set_repair_limits {} {
+    set_max_transition 2.0 [current_design]
+    set_max_capacitance 0.24 [current_design]
+}
+
 # Read a stage database with its timing views and the functional constraints
 proc read_stage {odb {sdc flow/sdc/func.sdc}} {
     global platform_dir
     read_db $odb
     read_corners
     read_sdc $sdc
+    set_repair_limits
     source $platform_dir/setRC.tcl
 }
 
