@@ -44,6 +44,11 @@ The synthesized cells take 903,548 um2 and the ten SRAMs 2,639,461 um2, so
 the utilization bound sets the core. The first estimate of 0.75 mm2 of cells
 gave a core of about 2.55 mm, and the netlist is larger than that.
 
+At RTL freeze the routed cells of run B4, without fill, take 1,165,512 um2,
+so 52% of the core is reached at a side of sqrt((2,639,461 + 1,165,512) /
+0.52) = 2,705.0 um. Rounded up to the grid of 30.24 um this is the core as
+built, 2,721.60 um, at 51.4%, so the outline stands.
+
 Between each die edge and the core lie the seal ring and bond pad (140 um),
 the pad (180 um) and a band of 42.88 um for the core ring, 362.88 um in all,
 which keeps the core origin on both track grids. The die side is therefore

@@ -10,61 +10,75 @@ The user guide and specification are in [doc/](doc/index.rst).
 
 <img src="runs/route.png" width="320" alt="routed chip: pad ring, four SRAM rows, engine channels and spine">
 
-The design is not signed off. It is routed to a GDS with the seal ring and
-metal fill (run B3), and the full sign-off run has not completed: its DRC
-was still running when the run was stopped. The sign-off checks named below
-were run on a copy of run B3's database whose clock-buffer names were made
-unique (the flow scripts now do that themselves, but no run has used them
-yet).
+The design is not signed off. Run B4 (flow commit 0c5b006) takes the
+frozen RTL from synthesis to a GDS with seal ring and fill, and the full
+sign-off run on it (runs/signoff.csv) fails on the items listed under Open.
+The RTL is frozen at commit 33f4236: from here on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+Figures are from run B4 unless the row says otherwise. The sign-off rows
+come from `make signoff` on that layout.
+
+| target | specification | measured | source |
 |---|---|---|---|
-| tap updates per sample period | at least 16,384 | 16,384 | bench `workload`, commit 33f4236 |
-| latency, last received byte to first output byte | at most 8 sclk cycles | 3 | bench, every traffic run, commit 33f4236 |
-| output bit-exact to the reference model | every frame | 8 of 8 cases | bench, commit 33f4236 |
-| placed setup slack, slow corner, ideal clocks | at least -0.49 ns (trial netlist) | +0.256 ns, TNS 0 | placement run 8, commit 33f4236 |
-| SRAM read path slack, placed, slow corner | met | +1.485 ns | placement run 8 |
-| accumulator loop slack, placed, slow corner | met | +1.830 ns | placement run 8 |
-| CLK insertion delay, slow corner, func | at most 3.5 ns | 2.341 ns | run B3, flow/scripts/clock_report.tcl |
-| CLK skew over registers and SRAM clock pins, func | at most 0.6 ns | 0.527 ns (SRAMs 0.335 ns early) | run B3 |
-| CLK insertion delay and skew, shift | at most 3.5 ns, 0.6 ns | 3.017 ns, 1.203 ns (missed) | run B3 |
-| routed setup slack, slow corner, sign-off | at least 0 | -0.351 ns (func), four endpoints | sign-off timing on run B3, commit ffa31d8 constraints |
-| routed hold slack, sign-off | at least 0 | -0.869 ns (spi_mosi input) | same |
-| router markers, antenna nets | 0 | 0, 0 | run B3 |
-| core utilization | 52% at RTL freeze | 51.0% | run B3 |
+| tap updates per sample period | at least 16,384 | 16,384 | bench `workload` |
+| latency, last received byte to first output byte | at most 8 sclk cycles | 3 | bench, every traffic run |
+| output bit-exact to the reference model | every frame | 8 of 8 cases | bench |
+| bench on the synthesized and final netlists | every run passes | 24 of 24 | sign-off gatesim |
+| setup slack, routed, extracted, every mode and corner | at least 0 | -0.063 ns, one endpoint (func, slow) | sign-off slack |
+| hold slack, routed, extracted, every mode and corner | at least 0 | met | sign-off slack |
+| slew and capacitance, slow corner | library limits | 12 pins over slew, 28 over capacitance | sign-off electrical |
+| clock-pin slew, typical corner | at most 150 ps | 160.7 ps on 6 pins | sign-off clocks |
+| CLK insertion delay, slow corner, func / shift | at most 3.5 ns | 3.008 ns / 3.886 ns | flow/scripts/clock_report.tcl, extracted |
+| CLK skew over registers and SRAM clock pins, func / shift | at most 0.6 ns | 0.646 ns / 1.524 ns | same |
+| SRAM clocks ahead of the registers (R7) | about 0.3 ns | 0.326 ns on average | same |
+| static IR drop | at most 3% | passes | sign-off ir |
+| grid current density | technology LEF limits | worst 79.8% of the Metal3 limit | own-currents |
+| port timing at the pads | the board budgets | every margin positive | doc/board_timing.rst |
+| router markers, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
+| DRC, kit deck | no marker | density rules clean, 760 Pad.fR markers | sign-off drc |
+| LVS | every pin and port on its net | passes | sign-off lvs |
+| core utilization | 52% at RTL freeze | 51.4% | run B4 |
 | cells, logic without buffers and ties | about 32,000 planned, 64,000 ceiling | 51,822 (91,027 at four engines) | synthesis, runs/cell_count.rst |
-| coverage, lines and branches | at least 90% | passes | `signoff --only coverage` |
-| mutants over all modules | at least 26 of 30 | 21 of 30 | `signoff --only mutants` |
-| mutants in control logic | at least 14 of 20 | 18 of 20 | `signoff --only mutants` |
-| static IR drop, pad and grid currents, board timing sheet | per the specification | not yet measured | |
+| coverage, lines and branches | at least 90% | passes | sign-off coverage |
+| mutants over all modules | at least 26 of 30 | 21 of 30 | sign-off mutants |
+| mutants in control logic | at least 14 of 20 | 18 of 20 | sign-off mutants |
 
 ## Closed and open
 
 Closed: the specification and review table, the bit-exact model and its
-tests, the RTL at full size (both engine counts build), the bench (12 runs,
-all pass on the RTL), coverage, the constraints of both modes, the flow
-through placement with its CI checks and placed timing, scan stitching
-(four chains of 1,915 and 1,916 flops), the planned clock trunk in func
-mode, routing without markers, and the GDS. Sign-off's crossings, structure,
-sdc, constrained, exceptions, placement, macros, grid, antenna, corners,
-parasitics and clocks checks pass on the renamed copy of run B3.
+tests, the RTL at full size, the bench (12 runs) and coverage, the
+constraints of both modes, the flow from synthesis to the GDS with scan
+(four chains of 1,915 and 1,916 flops), the planned clock trunk, repair in
+both modes, a post-route ECO stage, an own fill, the hand-off views and the
+board timing sheet. Sign-off's lock, design, size, bench, gatesim,
+coverage, structure, crossings, equiv, placement, macros, grid, antenna,
+power, ir, corners, constrained, sdc and exceptions checks pass on run B4,
+and so does LVS on the filled GDS. The parasitics check found every net
+extracted and failed only on its stale pending row, since removed.
 
 Open, each listed in signoff/pending with its figure and cause:
-- Routed timing and electrical rules: a rerun of the back end with the
-  pin-edge port budgets and the clock-net names, input hold cells on the SPI
-  inputs, a post-route hold fix on the SRAM data inputs, and repair of the
-  long engine-1 nets.
-- Scan-shift clock skew (1.203 ns), from the SCLK and SPI trees below their
-  clock muxes.
-- DRC density (Activ fill), and the pad nets on TopMetal2 against the
-  Metal5 signal bound.
+- Setup on one engine-1 rounding endpoint (-0.063 ns) and the electrical
+  misses, on long nets whose driver and flop stand on either side of an
+  SRAM row.
+- Clock-pin slew of the gain unit's power registers, 850 um from their tree
+  buffer, and the clock tree's skew in func mode (0.646 ns) and skew and
+  insertion in shift mode.
+- The RTL check: the sequencer state, which synthesis re-encodes one-hot,
+  and a few merged registers have no partner, which leaves 1,557 registers
+  unproved against the RTL.
+- The pad nets on TopMetal2 against the Metal5 signal bound, which the kit's
+  I/O cells make unavoidable.
+- DRC: the density rules pass with the own fill, but the recommended rule
+  Pad.fR (7 um of metal leaving each bond pad) has 760 markers, where the
+  I/O cells' pad-side metal leaves the abutting bond pads by 3 to 4 um.
 - Mutants over all modules: 21 of 30. The nine survivors need a nonzero
   reference sample in engine 1, which first arrives 2,048 pass sets after a
   reset, far beyond the bench's 40 s, or change bits that never reach a pin.
-- The full sign-off run (gate simulation, equivalence, LVS, power, IR drop,
-  DRC) and the board timing sheet. The RTL is not frozen yet.
+- The pad part of the current check, for want of a limit from the kit, and
+  the four-state run on the RTL itself, which Icarus cannot compile.
 
 ## Using the repository
 
@@ -80,5 +94,8 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the design off.
 | `make bench` | `signoff run signoff/sic_chip.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
-| `make signoff` | everything from a clean checkout to the GDS, then `signoff run --record` and the own checks |
+| `make back-eco` | the back end through the post-route ECO |
+| `make views` | the hand-off views: LEF, netlist, Liberty and SPEF at three corners, SDC of both modes |
+| `make board-timing` | doc/board_timing.rst from the final layout |
+| `make signoff` | everything from a clean checkout to the GDS and views, then `signoff run --record`, the clock reports and the own checks |
 | `make own-checks` | utilization, TopMetal2 spacing, currents, unknown outputs and scan shift |
