@@ -28,13 +28,14 @@ come from `make signoff` on that layout.
 | output bit-exact to the reference model | every frame | 8 of 8 cases | bench |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 | sign-off gatesim |
 | setup slack, routed, extracted, every mode and corner | at least 0 | -0.063 ns, one endpoint (func, slow) | sign-off slack |
-| hold slack, routed, extracted, every mode and corner | at least 0 | met | sign-off slack |
+| hold slack, routed, extracted, every mode and corner | at least 0 | +0.036 ns | sign-off slack |
 | slew and capacitance, slow corner | library limits | 12 pins over slew, 28 over capacitance | sign-off electrical |
 | clock-pin slew, typical corner | at most 150 ps | 160.7 ps on 6 pins | sign-off clocks |
 | CLK insertion delay, slow corner, func / shift | at most 3.5 ns | 3.008 ns / 3.886 ns | flow/scripts/clock_report.tcl, extracted |
 | CLK skew over registers and SRAM clock pins, func / shift | at most 0.6 ns | 0.646 ns / 1.524 ns | same |
 | SRAM clocks ahead of the registers (R7) | about 0.3 ns | 0.326 ns on average | same |
-| static IR drop | at most 3% | passes | sign-off ir |
+| power, func workload | | 57.4 mW | sign-off power |
+| static IR drop | at most 3% | 0.39% (VDD), 0.33% (VSS) | sign-off ir |
 | grid current density | technology LEF limits | worst 79.8% of the Metal3 limit | own-currents |
 | port timing at the pads | the board budgets | every margin positive | doc/board_timing.rst |
 | router markers, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
