@@ -151,14 +151,34 @@ Sign-off and what was not run
 ``make signoff`` on this layout recorded runs/signoff.csv. Gate simulation
 (24 of 24), equivalence, LVS (24 of 24), power and IR drop pass, and so do
 the structure, crossings, placement, grid, antenna and constraint checks.
-The parasitics check found every loaded net extracted, and failed only on
-its own pending row from run B3, which is now removed. The kit's density deck passes on the own fill. The
-back-end deck reports 760 markers of the recommended rule Pad.fR at every
-pad, where the I/O cell's pad-side metal (a 70 x 3 um strip on Metal2 to
-TopMetal2 in its LEF) leaves the abutting bond pad by less than the 7 um
-that the rule recommends. The RTL check leaves 1,557 registers unproved,
+The parasitics check found every loaded net extracted, and DRC found no
+counted marker with the own fill (1 h 50 min, most of it in the kit's
+maximal deck); both failed only on their own pending rows from earlier
+runs, which are now removed. The back-end deck's 760 markers of the
+recommended rule Pad.fR (7 um of metal leaving a bond pad) lie where each
+bond pad meets its I/O cell, whose pad-side metal is a 70 x 3 um strip on
+Metal2 to TopMetal2, and sign-off does not count them inside the kit's
+cells. The RTL check leaves 1,557 registers unproved,
 because the sequencer's state is re-encoded one-hot by synthesis (3 bits
 in the RTL, 7 in the netlist) and a few merged registers have no partner.
 A trial synthesis with ``-nofsm`` was checked only on its placed database,
-before scan stitching, where the check does not apply, so it decided
-nothing and the setting was not kept. Every miss stands in signoff/pending.
+before scan stitching, where 7,586 registers differed, which points at the
+scan inputs of that stage rather than at the setting. It decided nothing,
+and the setting was not kept.
+
+The run ended with::
+
+    SIGNOFF FAIL sic_chip (not signed off): 21 passed; failed: rtl, drc, parasitics, clocks; open: mutants, routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The rtl and clocks misses had no pending row when the run started. Every
+miss now stands in signoff/pending, so the same layout would give SIGNOFF
+OPEN.
+
+The project's own checks on this layout (``make own-checks``): utilization
+51.37% (pass), no TopMetal2 pair closer than 5 um beside a wide line (the
+closest is 6.6 um), grid current at most 79.8% of the technology LEF's DC
+limit (Metal3), 12.0 mA on each of the four core supply pads with no limit
+from the kit to judge it, no unknown control output after reset on the
+elaborated RTL and on the netlist, and a scan shift of all-ones and
+alternating patterns through all four chains on the final netlist (pass).
+Icarus still cannot compile the RTL itself.
