@@ -9,6 +9,13 @@ repair in both modes, global routing, routing and a new post-route ECO
 stage (flow/scripts/5_5_eco.tcl), and the GDS with a fill of the project's
 own (flow/scripts/fill_tiles.py).
 
+The RTL is frozen with this run, at commit 33f4236, which it used
+unchanged. None of the misses below calls for an RTL change: they lie in
+placement, the clock tree, synthesis settings and the kit's pad cells. At
+freeze the routed cells take 1,165,512 um2, so 52% of the core needs a
+side of 2,705.0 um, which the grid rounds up to the core as built
+(2,721.60 um, die 3,447.36 um).
+
 Causes found in run B3
 ----------------------
 
@@ -147,6 +154,15 @@ met yet.
 
 Sign-off and what was not run
 -----------------------------
+
+The stages were made by their make targets in turn (``make back-droute``,
+then ``make back-final gds route-picture`` and ``make signoff``), not by one
+``make signoff`` from a clean checkout. A procedure added to the setup
+script during the run, which no earlier stage calls, was moved to a file of
+its own, and the content stamps of the stages already built were set back
+by hand so that make did not redo them. The other stages are deterministic
+at 8 threads, as the repeat of run 8's placement shows, but a clean rebuild
+in one command has not been run.
 
 ``make signoff`` on this layout recorded runs/signoff.csv. Gate simulation
 (24 of 24), equivalence, LVS (24 of 24), power and IR drop pass, and so do
