@@ -27,31 +27,23 @@ set_false_path -from [get_ports {scan_in[*]}]
 # Extraction re-orders every wire in the database into long paths, which the
 # router misreads: diagonals at about 2,000 SRAM and pad pins (DRT-1010) and
 # segments on the wrong layer in 44,000 nets. This session keeps the wires
-# as the router wrote them. Both corners read the same extraction, as the
-# kit's rules are nominal.
+# as the router wrote them. Each corner reads the nominal extraction with
+# its own capacitance scale (flow/scripts/extract.tcl).
 set spef $eco_dir/5_4_droute.spef
 set extract_script $eco_dir/5_5_extract.tcl
 set script [open $extract_script w]
 puts $script "source flow/scripts/setup.tcl
+source flow/scripts/extract.tcl
 set_thread_count $::env(BACK_THREADS)
 read_db $flow_out/5_4_droute.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef"
+extract_nominal $spef"
 close $script
+file delete -force $spef
 exec openroad -no_init -exit $extract_script >@ stdout 2>@ stderr
-foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
+if {![file exists $spef]} {
+    error "the extraction session wrote no $spef"
 }
-utl::teeStringBegin
-report_parasitic_annotation
-set annotation [utl::teeStringEnd]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
-    error "no annotation count after reading $spef"
-}
-if {$missing > 200} {
-    error "$missing drivers without parasitics after reading $spef"
-}
-puts "Parasitics: $spef read, $missing drivers without wires"
+read_corner_spefs $spef
 
 proc electrical_misses {} {
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -132,25 +124,50 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 
 # Place the new and resized cells
 # The other cells are locked, so that the rest of the placement stays.
-set locked {}
+proc place_changed_cells {} {
+    global block old_cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $old_cells $name]} continue
+        lassign [dict get $old_cells $name] status master
+        if {$master ne [[$inst getMaster] getName]} continue
+        if {$status ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+place_changed_cells
+
+# Size the new nets on their global routes
+# The nets that repair splits or creates have no extracted wires, so the
+# first round estimates them as straight Steiner trees. Where a net runs
+# round an SRAM row, that estimate misses the detour: run C3's ECO left
+# buf_1 long-wire buffers driving SRAM data inputs round the row (3.1 ns
+# slew against 0.595 ns, at pins that read 0.63 ns or less before the ECO).
+# The new nets are routed globally here, and a second repair round reads
+# every net from the global route, which follows the detour.
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts [format "ECO: on the global route after the first round, %d slew and %d capacitance misses" \
+    {*}[electrical_misses]]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_5_electrical_groute.txt
+global_route -start_incremental
+repair_design
+place_changed_cells
+check_placement -verbose
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $old_cells $name]} continue
-    lassign [dict get $old_cells $name] status master
-    if {$master ne [[$inst getMaster] getName]} {
+    if {[lindex [dict get $old_cells $name] 1] ne [[$inst getMaster] getName]} {
         incr resized
-        continue
     }
-    if {$status ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 set added 0
 foreach inst [$block getInsts] {

@@ -1,6 +1,7 @@
 # Hand-off views
 
 source flow/scripts/setup.tcl
+source flow/scripts/extract.tcl
 set_thread_count $::env(BACK_THREADS)
 
 set view_dir $flow_out/views
@@ -84,12 +85,16 @@ read_sdc $model_sdc.$corner
 file delete $model_sdc.$corner
 
 # Extract and read back the parasitics
-# The rules are nominal only, so every corner's SPEF carries the same RC. The
-# extractor annotates no net for the timer in this OpenROAD (every driver
-# reads as unannotated), so the timer reads the written SPEF instead.
+# The rules are nominal, so each corner's SPEF carries the nominal
+# extraction with that corner's capacitance scale in its header, as
+# sign-off reads it (flow/scripts/extract.tcl). The extractor annotates no
+# net for the timer in this OpenROAD (every driver reads as unannotated),
+# so the timer reads the written SPEF instead.
 set spef $view_dir/sic_chip_$corner.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+set nominal_spef $view_dir/sic_chip_${corner}_nominal.spef
+extract_nominal $nominal_spef
+file rename -force [corner_spef $nominal_spef $corner] $spef
+file delete $nominal_spef
 step_done "wrote [file tail $spef]"
 read_spef $spef
 

@@ -348,8 +348,9 @@ the board's receiver needs, so the latest time is the next capturing edge
 less that output delay and less the clock uncertainty. Each margin is the
 least slack over both corners, so it already allows for the clock
 uncertainty (3% of the period for setup, 50 ps for hold) and for 5% on-chip
-variation. The extraction rules are nominal only, so both corners use the
-same wiring parasitics.
+variation. The wiring parasitics come from one nominal extraction, with the
+wire capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast
+corner, as sign-off reads them.
 }]
 puts $page ""
 puts $page [join $summary]
