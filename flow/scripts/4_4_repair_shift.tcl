@@ -7,7 +7,7 @@ read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/shift.sdc
 set_repair_limits
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_signal_layers
 set block [ord::get_db_block]
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -8,7 +8,7 @@ read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 set_repair_limits
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_signal_layers
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -11,7 +11,7 @@ read_sdc flow/sdc/func.sdc
 # Report against the library's default slew and capacitance limits
 set_max_transition 2.5074 [current_design]
 set_max_capacitance 0.3 [current_design]
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_signal_layers
 set block [ord::get_db_block]
 set report_dir $flow_out/reports/back

@@ -31,7 +31,7 @@ foreach line [split $messages "\n"] {
         fail "SDC: $line"
     }
 }
-source $platform_dir/setRC.tcl
+set_corner_rc
 estimate_parasitics -placement
 
 # Check the timing setup

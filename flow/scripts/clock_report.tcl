@@ -17,7 +17,7 @@ define_corners slow
 foreach file [dict get $corner_libs slow] {
     read_liberty -corner slow $file
 }
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_signal_layers
 
 set lines {}

@@ -12,7 +12,7 @@ read_corners
 read_verilog $flow_out/synth.v
 link_design sic_chip
 read_sdc flow/sdc/func.sdc
-source $platform_dir/setRC.tcl
+set_corner_rc
 set block [ord::get_db_block]
 
 # Replace flops by scan flops

@@ -35,6 +35,60 @@ proc read_corners {} {
     }
 }
 
+# Wire and via parasitics of each corner
+# The platform's estimate (setRC.tcl) is nominal, while sign-off times the
+# slow corner with the wire capacitance 12% above the nominal extraction,
+# the fast corner 12% below it, and 20 ohm on each cut from Via1 to Via4
+# ('signoff help timing' and 'signoff help layout'). Each estimate line of
+# the platform's file is read and set again for each corner with that
+# corner's capacitance scale and the sign-off cut resistances, so that
+# placement, the tree and repair see the corner that sign-off judges.
+set corner_cap_scale {slow 1.12 fast 0.88 typ 1}
+set corner_via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+proc set_corner_rc {} {
+    global platform_dir corner_cap_scale corner_via_ohms
+    set handle [open $platform_dir/setRC.tcl]
+    set lines [split [read $handle] \n]
+    close $handle
+    set layers 0
+    set wires 0
+    set vias 0
+    foreach corner [sta::scenes] {
+        if {![dict exists $corner_cap_scale $corner]} {
+            error "no capacitance scale for corner $corner"
+        }
+        set scale [dict get $corner_cap_scale $corner]
+        foreach line $lines {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            if {[regexp {^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)$} $line \
+                    -> layer res cap]} {
+                set_layer_rc -corner $corner -layer $layer -resistance $res \
+                    -capacitance [expr {$cap * $scale}]
+                incr layers
+            } elseif {[regexp {^set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)$} $line \
+                    -> kind res cap]} {
+                set_wire_rc -corner $corner $kind -resistance $res -capacitance [expr {$cap * $scale}]
+                incr wires
+            } elseif {[regexp {^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)$} $line -> via res]} {
+                if {![dict exists $corner_via_ohms $via]} {
+                    error "no sign-off resistance for $via in $platform_dir/setRC.tcl"
+                }
+                # set_layer_rc takes kilohms
+                set_layer_rc -corner $corner -via $via \
+                    -resistance [expr {[dict get $corner_via_ohms $via] / 1000.0}]
+                incr vias
+            } else {
+                error "unparsed line in $platform_dir/setRC.tcl: $line"
+            }
+        }
+    }
+    set corners [llength [sta::scenes]]
+    if {$layers != 5 * $corners || $wires != 2 * $corners || $vias != 6 * $corners} {
+        error "setRC.tcl gave $layers layer, $wires wire and $vias via lines for $corners corners"
+    }
+}
+
 # Tighten the repair targets
 # The cells' pins carry no slew or capacitance limit of their own, so the
 # timer sees none, while sign-off holds every pin to the library defaults
@@ -52,7 +106,7 @@ proc read_stage {odb {sdc flow/sdc/func.sdc}} {
     read_corners
     read_sdc $sdc
     set_repair_limits
-    source $platform_dir/setRC.tcl
+    set_corner_rc
 }
 
 # Routing layers
