@@ -1,9 +1,30 @@
 # Post-route repair
 
+# Passes
+# The ECO runs twice, each pass in a session of its own. The nets that a
+# pass splits or creates have no extracted wires, so that pass sizes them
+# on straight Steiner estimates. Where such a net runs round an SRAM row,
+# the estimate misses the detour: run C3's single pass left buf_1
+# long-wire buffers driving SRAM data inputs round the row (3.1 ns slew
+# against 0.595 ns, at pins that read 0.63 ns or less before the ECO). The
+# second pass extracts the first pass's routes, so it sees those detours.
+# (Sizing the new nets on the global route in the same session stops with
+# RSZ-0074 on a detail-routed database, trial E2.)
 source flow/scripts/setup.tcl
 source flow/scripts/extract.tcl
 set_thread_count $::env(BACK_THREADS)
-read_db $flow_out/5_4_droute.odb
+set eco_passes 2
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$eco_pass < 1 || $eco_pass > $eco_passes} {
+    error "ECO_PASS $eco_pass is not between 1 and $eco_passes"
+}
+set in_name [expr {$eco_pass == 1 ? "5_4_droute" : "5_5_eco_[expr {$eco_pass - 1}]"}]
+set out_name [expr {$eco_pass == $eco_passes ? "5_5_eco" : "5_5_eco_$eco_pass"}]
+# Report prefix of this pass and of the stage before it
+set rp [expr {$eco_pass == $eco_passes ? "5_5" : "5_5_$eco_pass"}]
+set in_rp [expr {$eco_pass == 1 ? "5_4" : "5_5_[expr {$eco_pass - 1}]"}]
+puts "ECO: pass $eco_pass of $eco_passes, $in_name.odb to $out_name.odb"
+read_db $flow_out/$in_name.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
@@ -29,13 +50,13 @@ set_false_path -from [get_ports {scan_in[*]}]
 # segments on the wrong layer in 44,000 nets. This session keeps the wires
 # as the router wrote them. Each corner reads the nominal extraction with
 # its own capacitance scale (flow/scripts/extract.tcl).
-set spef $eco_dir/5_4_droute.spef
-set extract_script $eco_dir/5_5_extract.tcl
+set spef $eco_dir/$in_name.spef
+set extract_script $eco_dir/${rp}_extract.tcl
 set script [open $extract_script w]
 puts $script "source flow/scripts/setup.tcl
 source flow/scripts/extract.tcl
 set_thread_count $::env(BACK_THREADS)
-read_db $flow_out/5_4_droute.odb
+read_db $flow_out/$in_name.odb
 extract_nominal $spef"
 close $script
 file delete -force $spef
@@ -59,11 +80,11 @@ proc timing_figures {} {
 
 set before_timing [timing_figures]
 set before_electrical [electrical_misses]
-puts [format "ECO: before, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f / %.3f ns, %d slew and %d capacitance misses" \
+puts [format "ECO: pass $eco_pass before, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f / %.3f ns, %d slew and %d capacitance misses" \
     {*}$before_timing {*}$before_electrical]
 report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {capacitance slew fanout} > $report_dir/5_5_setup_before.txt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_5_electrical_before.txt
+    -format full_clock_expanded -fields {capacitance slew fanout} > $report_dir/${rp}_setup_before.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${rp}_electrical_before.txt
 
 # Record the cells and the nets' pins before repair
 set old_cells [dict create]
@@ -143,22 +164,6 @@ proc place_changed_cells {} {
 }
 place_changed_cells
 
-# Size the new nets on their global routes
-# The nets that repair splits or creates have no extracted wires, so the
-# first round estimates them as straight Steiner trees. Where a net runs
-# round an SRAM row, that estimate misses the detour: run C3's ECO left
-# buf_1 long-wire buffers driving SRAM data inputs round the row (3.1 ns
-# slew against 0.595 ns, at pins that read 0.63 ns or less before the ECO).
-# The new nets are routed globally here, and a second repair round reads
-# every net from the global route, which follows the detour.
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-puts [format "ECO: on the global route after the first round, %d slew and %d capacitance misses" \
-    {*}[electrical_misses]]
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_5_electrical_groute.txt
-global_route -start_incremental
-repair_design
-place_changed_cells
 check_placement -verbose
 set resized 0
 foreach inst [$block getInsts] {
@@ -305,12 +310,12 @@ foreach net [$block getNets] {
 }
 set rerouted [expr {$changed + $unreadable}]
 puts "ECO: $changed changed nets and $unreadable misread wires to route again, $kept nets kept"
-set listing [open $report_dir/5_5_rerouted_nets.txt w]
+set listing [open $report_dir/${rp}_rerouted_nets.txt w]
 puts $listing [join $rerouted_nets "\n"]
 close $listing
 
 utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report_dir/5_5_congestion.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report_dir/${rp}_congestion.rpt
 set route_log [utl::teeStringEnd]
 set overflow "unread"
 regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
@@ -332,7 +337,7 @@ set route_seconds 0
 set full_route 0
 if {$rerouted > 0} {
     set route_start [clock seconds]
-    detailed_route -output_drc $report_dir/5_5_drc.rpt -output_maze $report_dir/5_5_maze.log \
+    detailed_route -output_drc $report_dir/${rp}_drc.rpt -output_maze $report_dir/${rp}_maze.log \
         -drc_report_iter_step 10 -verbose 1
     set markers [detailed_route_num_drvs]
     puts "ECO: incremental route ended with $markers markers after [expr {[clock seconds] - $route_start}] s"
@@ -350,7 +355,7 @@ if {$rerouted > 0} {
             }
         }
         puts "ECO: routing every signal net again"
-        detailed_route -output_drc $report_dir/5_5_drc.rpt -output_maze $report_dir/5_5_maze.log \
+        detailed_route -output_drc $report_dir/${rp}_drc.rpt -output_maze $report_dir/${rp}_maze.log \
             -drc_report_iter_step 10 -verbose 1
         set markers [detailed_route_num_drvs]
     }
@@ -361,7 +366,7 @@ if {$rerouted > 0} {
     }
 
     # Repair antennas on the new routes
-    set antennas [check_antennas -report_file $report_dir/5_5_antennas.txt]
+    set antennas [check_antennas -report_file $report_dir/${rp}_antennas.txt]
     set round 0
     while {$antennas > 0 && $round < 3} {
         incr round
@@ -372,29 +377,29 @@ if {$rerouted > 0} {
         filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         connect_supplies
         check_placement -verbose
-        detailed_route -output_drc $report_dir/5_5_drc.rpt -output_maze $report_dir/5_5_maze.log \
+        detailed_route -output_drc $report_dir/${rp}_drc.rpt -output_maze $report_dir/${rp}_maze.log \
             -drc_report_iter_step 10 -verbose 1
-        set antennas [check_antennas -report_file $report_dir/5_5_antennas.txt]
+        set antennas [check_antennas -report_file $report_dir/${rp}_antennas.txt]
     }
     if {$round > 0 && [detailed_route_num_drvs] > 0} {
         error "[detailed_route_num_drvs] router markers after antenna repair"
     }
 } else {
-    file copy -force $report_dir/5_4_drc.rpt $report_dir/5_5_drc.rpt
-    set antennas [check_antennas -report_file $report_dir/5_5_antennas.txt]
+    file copy -force $report_dir/${in_rp}_drc.rpt $report_dir/${rp}_drc.rpt
+    set antennas [check_antennas -report_file $report_dir/${rp}_antennas.txt]
 }
 puts "ECO: $antennas nets break the antenna rule"
 connect_supplies
-write_db $flow_out/5_5_eco.odb
-puts "ECO: wrote $flow_out/5_5_eco.odb"
+write_db $flow_out/$out_name.odb
+puts "ECO: wrote $flow_out/$out_name.odb"
 
 # Time the result
-read_extracted $eco_dir/5_5_eco.spef
+read_extracted $eco_dir/$out_name.spef
 set after_timing [timing_figures]
 set after_electrical [electrical_misses]
-puts [format "ECO: after, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f / %.3f ns, %d slew and %d capacitance misses" \
+puts [format "ECO: pass $eco_pass after, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f / %.3f ns, %d slew and %d capacitance misses" \
     {*}$after_timing {*}$after_electrical]
-set summary [open $report_dir/5_5_eco.txt w]
+set summary [open $report_dir/${rp}_eco.txt w]
 foreach name {setup_wns_slow_ns setup_tns_slow_ns hold_wns_slow_ns hold_wns_fast_ns} \
     before $before_timing after $after_timing {
     puts $summary [format "%-24s %8.3f %8.3f" $name $before $after]
@@ -411,7 +416,7 @@ puts $summary [format "%-24s %8d" route_seconds $route_seconds]
 puts $summary [format "%-24s %8d" antenna_nets $antennas]
 close $summary
 report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {capacitance slew fanout} > $report_dir/5_5_setup_paths.txt
+    -format full_clock_expanded -fields {capacitance slew fanout} > $report_dir/${rp}_setup_paths.txt
 report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
-    -format full_clock_expanded > $report_dir/5_5_hold_paths.txt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_5_electrical.txt
+    -format full_clock_expanded > $report_dir/${rp}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${rp}_electrical.txt
