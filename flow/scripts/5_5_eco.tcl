@@ -1,19 +1,24 @@
 # Post-route repair
 
 # Passes
-# The ECO runs twice, each pass in a session of its own. The nets that a
-# pass splits or creates have no extracted wires, so that pass sizes them
-# on straight Steiner estimates. Where such a net runs round an SRAM row,
-# the estimate misses the detour: run C3's single pass left buf_1
-# long-wire buffers driving SRAM data inputs round the row (3.1 ns slew
-# against 0.595 ns, at pins that read 0.63 ns or less before the ECO). The
-# second pass extracts the first pass's routes, so it sees those detours.
-# (Sizing the new nets on the global route in the same session stops with
-# RSZ-0074 on a detail-routed database, trial E2.)
+# The ECO runs three times, each pass in a session of its own. The nets
+# that a pass splits or creates have no extracted wires, so that pass
+# places their buffers on straight Steiner estimates, and times them with
+# wire load models by fanout (EST-0027). Where such a net runs round an
+# SRAM row, the estimate misses the detour: run C3's single pass left
+# buf_1 long-wire buffers driving SRAM data inputs round the row (3.1 ns
+# slew against 0.595 ns, at pins that read 0.63 ns or less before the
+# ECO). Each later pass extracts the routes of the one before, so it sees
+# those detours. In trial E3 two passes took the SRAM data inputs from
+# 3.2 ns to 0.71 ns at worst, and the second pass's own new nets left 18
+# pins over 300 fF. (Sizing the new nets on the global route in the same
+# session stops with RSZ-0074 on a detail-routed database, trial E2, and
+# estimating them from placement beside the extraction stops repair with
+# EST-0104, trial E4.)
 source flow/scripts/setup.tcl
 source flow/scripts/extract.tcl
 set_thread_count $::env(BACK_THREADS)
-set eco_passes 2
+set eco_passes 3
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 if {$eco_pass < 1 || $eco_pass > $eco_passes} {
     error "ECO_PASS $eco_pass is not between 1 and $eco_passes"
@@ -28,11 +33,22 @@ read_db $flow_out/$in_name.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
-set_repair_limits
+# Repair to 5% inside sign-off's limits
+# The parasitics here are the extraction as sign-off reads it, so the 20%
+# that the earlier stages keep for the step from estimated to extracted
+# wires is not needed. At the earlier stages' limits a pass split about
+# 500 nets that sign-off does not count as misses (trial E3).
+set_max_transition [expr {0.95 * 2.5074}] [current_design]
+set_max_capacitance [expr {0.95 * 0.3}] [current_design]
 set_corner_rc
 set_signal_layers
 set block [ord::get_db_block]
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# New buffers come no smaller than buf_4
+# A net that a pass splits or creates has no extraction, and the timer
+# then takes a wire load model by fanout (EST-0027), which knows no length:
+# trial E3's first pass drove SRAM data inputs about a millimetre away with
+# buf_1 long-wire buffers (up to 3.2 ns slew).
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1 sg13g2_buf_2}
 set report_dir $flow_out/reports/back
 set eco_dir $flow_out/eco
 file mkdir $report_dir $eco_dir
@@ -137,6 +153,13 @@ foreach inst [$block getInsts] {
 puts "ECO: $joined open inputs of tree builder copies joined"
 
 # Repair slew, capacitance, setup and hold
+# The incremental route of the changed nets counts every routed wire as
+# usage, so the tracks are not reduced again: with the router's default
+# reduction of 15%, run D1's first pass overflowed by 2 on Metal2 and
+# Metal3 (GRT-0704 proposed 0%).
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer 0
+}
 remove_fillers
 global_route -start_incremental
 repair_design
