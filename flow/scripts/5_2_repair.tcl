@@ -35,11 +35,16 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Routes around the SRAM rows come out longer than placement foresaw, so
 # slew, capacitance and timing are repaired again and the touched nets
 # rerouted.
+# Repair places its buffers on the straight Steiner tree, so a net that
+# runs round an SRAM row stays long and over the limit on its route: after
+# run D1's repair here 351 nets stood over 240 fF on the global route. A
+# wire limit of 1,000 um splits the long ones (trial G2: 50 left over
+# 240 fF, 1,642 buffers against 773), judged at this stage only.
 estimate_parasitics -global_routing
 puts "Repair: before repair, setup WNS [format %.3f [sta::worst_slack -max -scene slow]] ns,\
     hold WNS [format %.3f [sta::worst_slack -min -scene slow]] / [format %.3f [sta::worst_slack -min -scene fast]] ns"
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length 1000
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
