@@ -9,7 +9,7 @@ up and watches it over an SPI register port. This guide gives what the board
 and the firmware must provide. The exact behaviour at the ports and registers
 is specified in :doc:`interface`, and the arithmetic in :doc:`processing`.
 
-The chip is not signed off. Figures below come from run C3, the layout that
+The chip is not signed off. Figures below come from run D1, the layout that
 the hand-off files are built from, and the misses that you should know about
 are listed at the end.
 
@@ -308,7 +308,7 @@ most significant byte first.
 
 The first output byte leaves at most 8 ``sclk`` cycles after the last
 received byte is captured. The bench's workload run measured 3 cycles, on
-the RTL and on the final netlist of run C3. A missing or doubled
+the RTL and on the final netlist of run D1. A missing or doubled
 reference frame, a broken-off frame and a late prediction each set a STATUS
 bit. :doc:`interface` gives the frame rules in full.
 
@@ -317,7 +317,7 @@ Board timing
 
 The timing of the chip assumes the board drivers and loads below at every
 port, and the budgets are taken at the pads. The setup, hold and
-clock-to-output that the layout of run C3 achieves at each pad, at both
+clock-to-output that the layout of run D1 achieves at each pad, at both
 corners, are in :doc:`board_timing`, where every margin is positive.
 
 .. list-table::
@@ -378,7 +378,7 @@ corner, so the tester strobe stands late in the cycle.
 Power and IR drop
 -----------------
 
-Power comes from the sign-off power check on the final netlist of run C3 with
+Power comes from the sign-off power check on the final netlist of run D1 with
 its extracted parasitics, at the typical corner (1.20 V, 25 C) in functional
 mode. Its activity comes from the bench's workload run. After a reset and a
 write of STEP, nine sample periods of 125 us carry a QPSK transmit reference
@@ -391,15 +391,15 @@ that power.
    :header-rows: 1
 
    * - figure
-     - run C3
+     - run D1
      - limit
      - source
    * - total power
-     - 57.1 mW
+     - 57.5 mW
      - none
      - sign-off power
    * - clock network
-     - 25.1 mW
+     - 25.3 mW
      -
      - sign-off power
    * - registers
@@ -411,7 +411,7 @@ that power.
      -
      - sign-off power
    * - other logic and pads
-     - 1.0 mW
+     - 1.2 mW
      -
      - sign-off power
    * - static IR drop, VDD
@@ -423,11 +423,11 @@ that power.
      - 3%
      - sign-off ir
    * - current of the worst core supply pad
-     - 20.1 mA, 31.8% of its Metal4 rail's DC limit
+     - 20.2 mA, 32.0% of its Metal4 rail's DC limit
      - technology DC limits
      - own current check
    * - grid current density
-     - 78.3% of the Metal3 limit, the worst layer
+     - 79.0% of the Metal3 limit, the worst layer
      - technology DC limits
      - own current check
 
@@ -441,37 +441,30 @@ Known misses
 ------------
 
 Each item below stands open in the project's list of sign-off misses with
-its figure from run C3.
+its figure from run D1. Setup and hold are met in both modes at every
+corner, and so are the clock checks.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, run C3
+     - figure, run D1
      - target
-   * - setup slack, functional mode, slow corner
-     - -0.281 ns on 12 engine-1 endpoints
-     - at least 0
-   * - hold slack, scan shift
-     - -0.194 ns on one SPI synchronizer input (fast corner)
-     - at least 0
-   * - slew, capacitance and fanout, slow corner
-     - 37 pins over slew, most of them SRAM data inputs (worst 3.135 ns
-       against the SRAM's 0.595 ns), 33 over capacitance (worst 454.5 fF),
-       fanout 28 on a copy of the SPI clock mux
-     - Liberty limits, 300 fF, 8
-   * - clock-pin slew, typical corner
-     - 327.4 ps on 26 SPI registers
-     - at most 150 ps
-   * - ``clk`` insertion and skew, scan shift
-     - 3.741 ns and 1.240 ns
-     - at most 3.5 ns and 0.6 ns
+   * - slew and capacitance, slow corner
+     - 17 pins over slew: one net of engine 0's test enable to two clock
+       gates (worst 3.633 ns against 2.507 ns), an SRAM enable and four SRAM
+       data inputs (worst 0.719 ns against the SRAM's 0.595 ns); 7 pins over
+       capacitance in functional mode (worst 337.1 fF) and 8 in scan shift
+       (worst 376.6 fF on a scan-out gate)
+     - Liberty limits, 300 fF
    * - mutants caught by the bench
      - 23 of 30
      - at least 26
 
-The setup and slew misses lie inside the chip at the slow corner. The
-scan-shift figures concern production test only.
+The slew and capacitance misses lie inside the chip at the slow corner. The
+worst slew is on a net that drives the test-enable pins of engine 0's step
+and LFSR clock gates. Sign-off's timing, which includes these slews, passes
+at every corner.
 
 Hand-off files
 --------------
@@ -503,6 +496,7 @@ checked out when the package was made, and its SHA-256.
    * - manifest.csv
      - file, generator, make target, source, commit, SHA-256 and size
 
-The extraction rules are nominal only, so the three SPEF files carry the same
-parasitics. The SRAM has no -40 C model, so its -55 C model stands in at the
+The three SPEF files hold one nominal extraction, with the wire
+capacitance scaled by 1.12 in the slow file and by 0.88 in the fast file,
+as sign-off reads them. The SRAM has no -40 C model, so its -55 C model stands in at the
 fast corner.

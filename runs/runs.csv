@@ -16,3 +16,8 @@ C1,3_2_dplace,-6.557,-19.500,not run,not run,not run,not run,not run,not run,pla
 C2,3_2_dplace,0.228,0.000,-0.750,-0.313,0,not run,1005653,49.2,place_fenced.rst
 C3,6_1_final,0.124,0.000,0.075,-0.032,0,0 router markers,1159039,51.3,route_fenced.rst
 C4,6_1_final,-0.070,-0.070,0.152,0.050,0,0 router markers,not read,not read,route_fenced.rst
+E2,5_5_eco,-1.295,-31.423,0.043,-0.008,not run,stopped (RSZ-0074),not run,not run,route_signoff_rc.rst
+E3,6_1_final,0.030,0.000,0.258,0.064,0,0 router markers,1159340,51.3,route_signoff_rc.rst
+E4,5_5_eco,-1.295,-31.423,0.043,-0.008,not run,stopped (EST-0104),not run,not run,route_signoff_rc.rst
+S1,5_1_groute,not read,not read,not read,not read,0,not run,not read,not read,route_signoff_rc.rst
+D1,6_1_final,0.004,0.000,0.164,0.052,0,0 router markers,1172563,51.5,route_signoff_rc.rst
