@@ -92,10 +92,10 @@ Open, each listed in signoff/pending with its figure and cause:
   estimates at every stage, while the routes of such nets run round an SRAM
   row: on the nets over 300 fF before run D1's ECO the extraction read 1.42
   times the global-route estimate on average, and half of them were over
-  the repair limit at global routing already. Repair at global routing
-  with a wire-length limit (trial G1: 600 um) took the nets over 300 fF at
-  the global-route estimate from 109 to 36, for about 3,200 more buffers,
-  and has not been routed yet.
+  the repair limit at global routing already. The repair at global
+  routing now splits wires longer than 1,000 um, which took the nets over
+  300 fF at the global-route estimate from 109 to 38 for 869 more buffers
+  (trial G2); no run has routed it yet.
 - Mutants over all modules. The survivors need a nonzero reference sample
   in engine 1, which first arrives 2,048 pass sets after a reset, far
   beyond the bench's 40 s, or change bits that never reach a pin.
