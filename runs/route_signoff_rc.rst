@@ -248,8 +248,10 @@ segment 79.0% of the Metal3 limit), the three four-state runs and the scan
 shift pass (7 of 7). The pad list was written from the final layout
 afterwards with `make pad-list` in the clone.
 
-Not run: `signoff run --release`, and the hand-off package (`make
-handoff`) on this layout.
+`make handoff` then built the hand-off package from this layout in the
+clone (14 files and the manifest, each named with commit a04998d); the
+slow, typical and fast SPEF files carry ``*C_UNIT 1.12 PF``, ``1 PF`` and
+``0.88 PF``. Not run: `signoff run --release`.
 
 Scan-shift clock trial S1
 -------------------------
