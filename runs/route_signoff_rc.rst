@@ -233,7 +233,11 @@ driven by fanout25800, that reaches the test-enable pins (SCE) of its step
 and LFSR clock gates, three other cells and a buffer (3.53 to 3.63 ns), 5
 pins of a second buffered net (2.55 to 2.58 ns), the enable of engine 0's
 reference SRAM (0.719 ns against 0.595 ns) and four SRAM data inputs (0.597
-to 0.654 ns). In scan shift a scan-out gate adds
+to 0.654 ns). The first net has the cause of the whole class: the fanout
+buffer that drives it, fanout25800 (``sg13g2_buf_1`` at (1589, 2676) in
+engine 0's channel), reaches two clock gates and three cells in that
+channel and the buffer fanout25799 at (1408, 1978), below the SRAM row, so
+its route runs round the row. In scan shift a scan-out gate adds
 376.6 fF. DRC passed (the 760 Pad.fR markers where a bond pad meets its
 I/O cell lie inside the kit's cells and are not counted) and LVS passed
 (24 of 24). Power is 57.5 mW on the workload run, and the static IR drop
