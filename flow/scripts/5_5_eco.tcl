@@ -33,13 +33,17 @@ read_db $flow_out/$in_name.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
-# Repair to 5% inside sign-off's limits
+# Repair to 5% inside the cells' own limits
 # The parasitics here are the extraction as sign-off reads it, so the 20%
 # that the earlier stages keep for the step from estimated to extracted
 # wires is not needed. At the earlier stages' limits a pass split about
-# 500 nets that sign-off does not count as misses (trial E3).
-set_max_transition [expr {0.95 * 2.5074}] [current_design]
-set_max_capacitance [expr {0.95 * 0.3}] [current_design]
+# 500 nets that sign-off does not count as misses (trial E3). Sign-off
+# judges each pin against its Liberty limit (300 fF for a buf_1 or a
+# flop's output, 600 fF for a buf_2; 2.507 ns slew, 0.595 ns at an SRAM
+# input), so the margin applies to those limits and no design-wide
+# capacitance limit is set: run D1's ECO held every net to 285 fF and
+# counted 148 misses where sign-off counted 7.
+set eco_margin 5
 set_corner_rc
 set_signal_layers
 set block [ord::get_db_block]
@@ -48,7 +52,8 @@ set block [ord::get_db_block]
 # then takes a wire load model by fanout (EST-0027), which knows no length:
 # trial E3's first pass drove SRAM data inputs about a millimetre away with
 # buf_1 long-wire buffers (up to 3.2 ns slew).
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1 sg13g2_buf_2}
+set eco_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use $eco_dont_use
 set report_dir $flow_out/reports/back
 set eco_dir $flow_out/eco
 file mkdir $report_dir $eco_dir
@@ -126,6 +131,111 @@ foreach net [$block getNets] {
     dict set old_pins [$net getName] [net_pins $net]
 }
 
+# Size up the drivers of the misses that the extraction shows
+# On a routed net, repair_design counts the misses on the extraction but
+# plans its fix on the net's straight estimate with a wire load model
+# (EST-0027). On run D1's ECO result, in a session of its own, it counted
+# 6 slew and 135 capacitance misses and changed no cell, while a buf_1
+# drove 0.56 pF of test-enable wire (3.6 ns slew) and flop and buffer
+# outputs stood up to 337 fF against their cells' 300 fF. Here each
+# driver on a net over its limit steps up one drive strength a round, timed
+# on the extracted wires, until no such net is left or no larger cell of
+# its family can be used. Pad pins and ports are left to the pad budgets.
+proc size_extracted_misses {report margin rounds} {
+    global block eco_dont_use
+    set db [ord::get_db]
+    set log [open $report w]
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set listing [file rootname $report]_round.txt
+        report_check_types -max_slew -max_capacitance -max_count 5000 > $listing
+        set handle [open $listing]
+        set lines [split [read $handle] \n]
+        close $handle
+        set kind {}
+        set drivers [dict create]
+        set misses 0
+        foreach line $lines {
+            if {[regexp {^max (slew|capacitance)} $line -> word]} {
+                set kind $word
+                continue
+            }
+            if {$kind eq {} || ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]} {
+                continue
+            }
+            if {$value <= $margin * $limit} continue
+            if {[string first / $name] < 0} continue
+            set slash [string last / $name]
+            set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "size_extracted_misses: no instance $inst_name"
+            }
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL"} {
+                error "size_extracted_misses: no pin $name"
+            }
+            if {([[$inst getMaster] isPad] || [[$inst getMaster] isBlock]) && [$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver {}
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            if {$driver eq {}} continue
+            set master [$driver getMaster]
+            if {[$master isPad] || [$master isBlock]} continue
+            incr misses
+            dict set drivers [$driver getName] $driver
+        }
+        puts $log "round $round: [dict size $drivers] drivers of $misses pins over [expr {$margin * 100}]% of their limits"
+        if {[dict size $drivers] == 0} break
+        set sized 0
+        dict for {name driver} $drivers {
+            set master [$driver getMaster]
+            set master_name [$master getName]
+            if {![regexp {^(.*)_(\d+)$} $master_name -> family size]} {
+                puts $log "  $name $master_name: no drive strength in the name"
+                continue
+            }
+            set next {}
+            foreach lib [$db getLibs] {
+                foreach candidate [$lib getMasters] {
+                    set candidate_name [$candidate getName]
+                    if {![regexp "^[string map {. \\.} $family]_(\\d+)\$" $candidate_name -> candidate_size]} continue
+                    if {$candidate_size <= $size} continue
+                    set banned 0
+                    foreach pattern $eco_dont_use {
+                        if {[string match $pattern $candidate_name]} {
+                            set banned 1
+                        }
+                    }
+                    if {$banned} continue
+                    if {$next eq {} || $candidate_size < [lindex $next 0]} {
+                        set next [list $candidate_size $candidate]
+                    }
+                }
+            }
+            if {$next eq {}} {
+                puts $log "  $name $master_name: no larger cell"
+                continue
+            }
+            set new_master [lindex $next 1]
+            if {![$driver swapMaster $new_master]} {
+                error "size_extracted_misses: $name could not take [$new_master getName]"
+            }
+            puts $log "  $name $master_name -> [$new_master getName]"
+            incr sized
+        }
+        incr total $sized
+        if {$sized == 0} break
+    }
+    close $log
+    return $total
+}
+
 # Join the open inputs of the tree builder's copies
 # Where a clock gate's or clock mux's sinks lie far apart, the tree builder
 # copies the cell with the inputs it had then, and the clock stage had
@@ -162,9 +272,11 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 repair_timing -setup -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+set sized [size_extracted_misses $report_dir/${rp}_sized.txt [expr {1 - $eco_margin / 100.0}] 4]
+puts "ECO: $sized drivers sized up on the extraction"
 
 # Place the new and resized cells
 # The other cells are locked, so that the rest of the placement stays.
