@@ -126,9 +126,32 @@ proc net_pins {net} {
 }
 
 set old_pins [dict create]
+set unwired_before [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set old_pins [$net getName] [net_pins $net]
+    if {[$net getWire] eq "NULL"} {
+        dict set unwired_before [$net getName] 1
+    }
+}
+
+# Nets that need a wire and have none
+# The pad nets join their bond pads by abutment and have no wire by
+# design; they are the nets without a wire before the repair. The database
+# drops a net's wire when the repair moves one of its pins to another net
+# (a hold buffer's loads, say), and a net that the repair creates starts
+# without one: run F1's second ECO pass inserted a hold buffer and resized a
+# cell, counted no changed net, skipped the route and left four nets open.
+proc unwired_nets {} {
+    global block unwired_before
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL" || [dict exists $unwired_before [$net getName]]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend names [$net getName]
+    }
+    return $names
 }
 
 # Size up the drivers of the misses that the extraction shows
@@ -421,7 +444,8 @@ proc misread_wire {wire} {
 set changed 0
 set unreadable 0
 set kept 0
-set rerouted_nets {}
+set rerouted_nets [unwired_nets]
+set unwired [llength $rerouted_nets]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -443,8 +467,8 @@ foreach net [$block getNets] {
     lappend rerouted_nets $name
     odb::dbWire_destroy $wire
 }
-set rerouted [expr {$changed + $unreadable}]
-puts "ECO: $changed changed nets and $unreadable misread wires to route again, $kept nets kept"
+set rerouted [expr {$changed + $unreadable + $unwired}]
+puts "ECO: $changed changed nets, $unwired nets without a wire and $unreadable misread wires to route, $kept nets kept"
 set listing [open $report_dir/${rp}_rerouted_nets.txt w]
 puts $listing [join $rerouted_nets "\n"]
 close $listing
@@ -524,6 +548,10 @@ if {$rerouted > 0} {
     set antennas [check_antennas -report_file $report_dir/${rp}_antennas.txt]
 }
 puts "ECO: $antennas nets break the antenna rule"
+set open_nets [unwired_nets]
+if {[llength $open_nets] > 0} {
+    error "[llength $open_nets] nets without a wire after the ECO route, first [lindex $open_nets 0]"
+}
 connect_supplies
 write_db $flow_out/$out_name.odb
 puts "ECO: wrote $flow_out/$out_name.odb"
@@ -544,6 +572,7 @@ foreach name {slew_misses capacitance_misses} before $before_electrical after $a
 }
 puts $summary [format "%-24s %8d" cells_added $added]
 puts $summary [format "%-24s %8d" nets_changed $changed]
+puts $summary [format "%-24s %8d" nets_unwired $unwired]
 puts $summary [format "%-24s %8d" nets_misread $unreadable]
 puts $summary [format "%-24s %8d" nets_kept $kept]
 puts $summary [format "%-24s %8d" full_route $full_route]
