@@ -298,7 +298,15 @@ global_route -start_incremental
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 repair_timing -setup -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+# The sizing reads the checks with the test ports free, so that it also
+# sees the nets that this mode's case analysis holds constant and scan
+# shift uses: in run F1 a scan-out AND gate, constant here, drove 350 fF in
+# shift against its 300 fF limit, and this mode's checks did not list it.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 set sized [size_extracted_misses $report_dir/${rp}_sized.txt [expr {1 - $eco_margin / 100.0}] 4]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 puts "ECO: $sized drivers sized up on the extraction"
 
 # Place the new and resized cells
