@@ -21,3 +21,9 @@ E3,6_1_final,0.030,0.000,0.258,0.064,0,0 router markers,1159340,51.3,route_signo
 E4,5_5_eco,-1.295,-31.423,0.043,-0.008,not run,stopped (EST-0104),not run,not run,route_signoff_rc.rst
 S1,5_1_groute,not read,not read,not read,not read,0,not run,not read,not read,route_signoff_rc.rst
 D1,6_1_final,0.004,0.000,0.164,0.052,0,0 router markers,1172563,51.5,route_signoff_rc.rst
+G1,5_2_repair,0.002,0.000,0.202,0.080,0,not run,not read,not read,route_signoff_rc.rst
+G2,5_2_repair,0.002,0.000,0.236,0.080,0,not run,not read,not read,route_signoff_rc.rst
+H1,5_5_eco_1,-0.233,-0.874,0.164,0.052,0,0 router markers,not read,not read,route_eco_sizing.rst
+F1,6_1_final,0.170,0.000,0.172,0.052,0,0 router markers (4 nets without a wire),1190127,51.7,route_eco_sizing.rst
+F2,5_2_repair,not read,not read,not read,not read,not read,stopped,not read,not read,route_eco_sizing.rst
+F3,1_synth,not read,not read,not read,not read,not read,stopped,not read,not read,route_eco_sizing.rst
