@@ -48,12 +48,12 @@ Serious findings
      - The RESET bits and the ``spi_cs_n`` clear, driven by flops inside the chains, cleared flops in mid-shift.
      - serious
      - In test mode those clears are gated off and ``rst_n`` is the only clear.
-     - Scan shift simulation through every chain on the final netlist (``make own-scan-shift``), which passes on run B4.
+     - Scan shift simulation through every chain on the final netlist (``make own-scan-shift``), which passes on runs B4 and F4.
    * - R7
      - SRAM input hold is long at the slow corner too (0.85 to 1.11 ns), about 0.75 ns more than a neighbouring flop gives, on about 1,400 pins.
      - serious
      - A_BM tied high on the coefficient SRAMs, SRAM clock pins taken about 0.3 ns early, the remaining delay cells counted in the area.
-     - Hold slack at both corners after the clock tree and the hold-cell count in the run records. Each SRAM clock now comes from a chain of equal length off its channel's tap, retimed to stand 0.3 ns ahead of the registers; run D1 met hold after the tree with 1,071 hold cells, 259 of them in front of SRAM inputs (run C3: 895 and 265; run B4: 1,371 and 280), and sign-off's hold at every corner (+0.067 ns); its SRAM clocks stand 0.213 ns ahead of the registers on average.
+     - Hold slack at both corners after the clock tree and the hold-cell count in the run records. Each SRAM clock now comes from a chain of equal length off its channel's tap, retimed to stand 0.3 ns ahead of the registers; run F4 met hold after the tree with 1,071 hold cells, 259 of them in front of SRAM inputs (run C3: 895 and 265; run B4: 1,371 and 280), and sign-off's hold at every corner (+0.069 ns); its SRAM clocks stand 0.227 ns ahead of the registers on average.
    * - R8
      - Plain rounding to 16 bits loses every increment under half an LSB, so a -6 dBFS echo stops near 18 dB of cancellation.
      - serious

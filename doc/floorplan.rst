@@ -172,6 +172,16 @@ The 36 left are the reference pads' inputs, which rise from the bottom edge
 to their port in the spine, and a few inverters and SRAM input muxes at the
 channel mouths.
 
+Repair places its buffers on a net's straight Steiner tree, while a net
+with pins on both sides of a row routes round it or through a gap in it.
+On run D1's routed layout the extraction read 1.42 times the global-route
+estimate, on average, on the nets over 300 fF. The repair after global
+routing therefore splits every wire longer than 1,000 um, which took the
+nets over 300 fF at the global-route estimate from 109 to 38 (trial G2);
+after routing, run F4's first ECO pass found no pin over its capacitance
+limit, and the ECO steps up, on the extraction, the drivers of the few
+nets left near a limit (runs/route_eco_sizing.rst).
+
 Each SRAM has a keep-out in which no row exists: 20 um at its sides, so the
 40 um gaps inside a row stay free for routing, and 4 um along its top and
 bottom edges, which leaves room for pin access and keeps the capture flops

@@ -20,6 +20,7 @@ SRAMs and about 32,000 cells, in a 64-pin QFN.
    integration
    board_timing
    design_review
+   release
 
 Operation
 ---------

@@ -9,9 +9,11 @@ up and watches it over an SPI register port. This guide gives what the board
 and the firmware must provide. The exact behaviour at the ports and registers
 is specified in :doc:`interface`, and the arithmetic in :doc:`processing`.
 
-The chip is not signed off. Figures below come from run D1, the layout that
-the hand-off files are built from, and the misses that you should know about
-are listed at the end.
+The chip is not signed off: one item of the project's sign-off, the share of
+injected design faults that the test bench catches, stays open, and no
+figure of the chip itself misses its limit. Figures below come from run F4,
+the layout of release 1.0 that the hand-off files are built from, and the
+open items are listed at the end.
 
 Pinout
 ------
@@ -308,7 +310,7 @@ most significant byte first.
 
 The first output byte leaves at most 8 ``sclk`` cycles after the last
 received byte is captured. The bench's workload run measured 3 cycles, on
-the RTL and on the final netlist of run D1. A missing or doubled
+the RTL and on the final netlist of run F4. A missing or doubled
 reference frame, a broken-off frame and a late prediction each set a STATUS
 bit. :doc:`interface` gives the frame rules in full.
 
@@ -317,7 +319,7 @@ Board timing
 
 The timing of the chip assumes the board drivers and loads below at every
 port, and the budgets are taken at the pads. The setup, hold and
-clock-to-output that the layout of run D1 achieves at each pad, at both
+clock-to-output that the layout of run F4 achieves at each pad, at both
 corners, are in :doc:`board_timing`, where every margin is positive.
 
 .. list-table::
@@ -378,7 +380,7 @@ corner, so the tester strobe stands late in the cycle.
 Power and IR drop
 -----------------
 
-Power comes from the sign-off power check on the final netlist of run D1 with
+Power comes from the sign-off power check on the final netlist of run F4 with
 its extracted parasitics, at the typical corner (1.20 V, 25 C) in functional
 mode. Its activity comes from the bench's workload run. After a reset and a
 write of STEP, nine sample periods of 125 us carry a QPSK transmit reference
@@ -391,11 +393,11 @@ that power.
    :header-rows: 1
 
    * - figure
-     - run D1
+     - run F4
      - limit
      - source
    * - total power
-     - 57.5 mW
+     - 57.6 mW
      - none
      - sign-off power
    * - clock network
@@ -403,7 +405,7 @@ that power.
      -
      - sign-off power
    * - registers
-     - 21.2 mW
+     - 21.1 mW
      -
      - sign-off power
    * - SRAMs
@@ -411,11 +413,11 @@ that power.
      -
      - sign-off power
    * - other logic and pads
-     - 1.2 mW
+     - 1.3 mW
      -
      - sign-off power
    * - static IR drop, VDD
-     - 0.38% (4.6 mV)
+     - 0.39% (4.6 mV)
      - 3%
      - sign-off ir
    * - static IR drop, VSS
@@ -423,11 +425,11 @@ that power.
      - 3%
      - sign-off ir
    * - current of the worst core supply pad
-     - 20.2 mA, 32.0% of its Metal4 rail's DC limit
+     - 20.3 mA, 32.1% of its Metal4 rail's DC limit
      - technology DC limits
      - own current check
    * - grid current density
-     - 79.0% of the Metal3 limit, the worst layer
+     - 79.2% of the Metal3 limit, the worst layer
      - technology DC limits
      - own current check
 
@@ -440,31 +442,27 @@ have straps of their own to the core ring.
 Known misses
 ------------
 
-Each item below stands open in the project's list of sign-off misses with
-its figure from run D1. Setup and hold are met in both modes at every
-corner, and so are the clock checks.
+No figure of the chip misses its limit on run F4: setup and hold are met in
+both modes at every corner (worst setup +0.380 ns, worst hold +0.069 ns),
+and so are the clock checks, slew, capacitance and fanout, DRC and LVS. One
+item of the project's sign-off stays open:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, run D1
+     - figure, run F4
      - target
-   * - slew and capacitance, slow corner
-     - 17 pins over slew: one net of engine 0's test enable to two clock
-       gates (worst 3.633 ns against 2.507 ns), an SRAM enable and four SRAM
-       data inputs (worst 0.719 ns against the SRAM's 0.595 ns); 7 pins over
-       capacitance in functional mode (worst 337.1 fF) and 8 in scan shift
-       (worst 376.6 fF on a scan-out gate)
-     - Liberty limits, 300 fF
-   * - mutants caught by the bench
+   * - design faults injected into the RTL and caught by the bench
      - 23 of 30
      - at least 26
 
-The slew and capacitance misses lie inside the chip at the slow corner. The
-worst slew is on a net that drives the test-enable pins of engine 0's step
-and LFSR clock gates. Sign-off's timing, which includes these slews, passes
-at every corner.
+The four faults that need most of the missing coverage lie in the second tap
+engine's half of the reference history, which first holds a nonzero sample
+about 2,048 sample periods (256 ms) after a reset, longer than the bench
+runs; three more change bits that no input can bring to a pin. The bench
+checks every output frame bit-exact against the reference model, on the
+RTL and on both netlists.
 
 Hand-off files
 --------------

@@ -154,3 +154,85 @@ analysis again afterwards. In a scratch session on run F1's ECO result,
 the functional checks found no driver over 95% of its limit, and the
 checks with the test ports free found six: scan_out_gate_1 (and2_1 to
 and2_2) and five buf_1 buffers of the test-enable tree.
+
+Run F4: `make signoff` from a clean clone of commit 7639e91
+------------------------------------------------------------
+
+Run F4 is the closing run of the closure work and the release run. It is
+`make -j4 signoff` in a clean clone of commit 7639e91 with an empty build
+folder, 8 threads for every flow stage, started at 04:14 and through the
+GDS, the views and the board timing sheet at 05:37. Up to the ECO it gave
+run F1's figures (the same commit content there). The ECO passes, from the
+flow's own reports (``reports/back/5_5_*_eco.txt``, slow corner, on the
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - setup WNS before / after (ns)
+     - pins over slew / capacitance after, all pad pins
+     - drivers sized up
+     - cells added
+     - nets routed again / kept
+   * - 1
+     - -0.101 / -0.072
+     - 16 / 12
+     - 11
+     - 24
+     - 71 / 73,463
+   * - 2
+     - -0.072 / +0.169
+     - 16 / 12
+     - 1
+     - 1
+     - 6 / 73,529
+   * - 3
+     - +0.169 / +0.169
+     - 16 / 12
+     - 0
+     - 0
+     - 0 / 73,535
+
+The second pass now routed the four nets that its hold buffer and resized
+cells had left without a wire::
+
+   ECO: 2 changed nets, 4 nets without a wire and 0 misread wires to route, 73529 nets kept
+   ECO: incremental route ended with 0 markers after 322 s
+
+No pass fell back to a full route. The final stage read setup +0.169 ns,
+hold +0.173 / +0.056 ns, 0 router markers, 1,190,177 um2 of cells and 51.7%
+utilization.
+
+The sign-off run inside `make signoff` was killed by the kernel at about
+06:01, 24 minutes in, after it had passed every check up to ir::
+
+   /bin/bash: line 5: 22006 Killed                  signoff run signoff/sic_chip.toml --record
+   Out of memory: Killed process 22006 (python3) total-vm:17899572kB, anon-rss:11959492kB
+
+`signoff run --release` had been started beside it on the same layout, and
+the two runs' DRC and LVS together took more than the machine's 47 GB.
+The clock reports and own checks that follow in the recipe still ran; the
+current check failed because it reads sign-off's report, which the killed
+run had not written. `make -j4 signoff` then ran a second time in the same
+clone at 06:25; it rebuilt nothing (every stage's inputs unchanged) and ran
+the sign-off run, the clock reports and the own checks alone. So run F4 is
+not one `make signoff` command end to end: the flow ran once from an empty
+build folder, and its sign-off part twice.
+
+The release run
+---------------
+
+`signoff run signoff/sic_chip.toml --release --out build/signoff/release`
+ran in the clone from 05:37 to 06:22 (44 minutes), on run F4's layout.
+Its verdict::
+
+   SIGNOFF FAIL sic_chip (not signed off): 27 passed; failed: mutants, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check passed but two. Mutants: 23 of 30 caught over all modules
+(76.7%, at least 85%), 17 of 20 in control logic (at least 70%), and at a
+release an open item fails. Record: the release run compared its figures
+with runs/signoff.csv as committed at the release commit, which still held
+run D1's figures, and one of them lay outside its tolerance (3,636 excepted
+endpoints, recorded as 3,640). The release run read the record before
+`make signoff` had written run F4's figures to it.

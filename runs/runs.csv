@@ -27,3 +27,4 @@ H1,5_5_eco_1,-0.233,-0.874,0.164,0.052,0,0 router markers,not read,not read,rout
 F1,6_1_final,0.170,0.000,0.172,0.052,0,0 router markers (4 nets without a wire),1190127,51.7,route_eco_sizing.rst
 F2,5_2_repair,not read,not read,not read,not read,not read,stopped,not read,not read,route_eco_sizing.rst
 F3,1_synth,not read,not read,not read,not read,not read,stopped,not read,not read,route_eco_sizing.rst
+F4,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,route_eco_sizing.rst

@@ -1,0 +1,119 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 7639e91 of this repository. It is not signed off.
+Its release run, `signoff run signoff/sic_chip.toml --release`, ended with
+SIGNOFF FAIL on two checks: mutants, which stays open (the bench catches 23
+of 30 injected design faults, and the bar is 26), and the record of
+figures, which at the release commit still held run D1's figures. Every
+other check passed, and no figure of the chip misses its limit.
+
+What the release holds
+----------------------
+
+The repository at the release commit holds everything that builds the chip
+and judges it: the RTL (rtl/), the bit-exact reference model and its tests
+(model/), the bench and its vectors (tb/, tests/), the constraints of both
+modes (flow/sdc/), the flow from synthesis to the GDS with its scripts and
+own checks (flow/, signoff/), the sign-off configuration and the list of
+open items (signoff/), and this documentation (doc/). Nothing built is
+committed. From a clean clone, `make signoff` builds the layout and its
+views and runs every check, and `make handoff` then collects the package
+for the modem team in build/handoff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - final.gds
+     - the layout with seal ring and fill
+   * - sic_chip.v, sic_chip_pwr.v
+     - the flat netlist, without and with supply pins
+   * - sic_chip.lef
+     - the abstract
+   * - sic_chip_slow.lib, sic_chip_typ.lib, sic_chip_fast.lib
+     - timing models in functional mode at the three corners
+   * - sic_chip_slow.spef, sic_chip_typ.spef, sic_chip_fast.spef
+     - parasitics at the three corners
+   * - sic_chip_func.sdc, sic_chip_shift.sdc
+     - the constraints of both modes
+   * - pads.rst, board_timing.rst
+     - the pad list and the board timing sheet
+   * - manifest.csv
+     - each file with its generator, make target, source, commit and SHA-256
+
+:doc:`integration` tells the board and firmware engineers how to use the
+chip, :doc:`pads` lists the pads and :doc:`board_timing` the timing at each
+pad; both pages were written from the release run's layout.
+
+The release run
+---------------
+
+Run F4 is the release run: a clean clone of commit 7639e91 with an empty
+build folder, in which `make -j4 signoff` ran once (8 threads for every
+flow stage), and `signoff run signoff/sic_chip.toml --release` ran beside
+its sign-off run on the same layout, with its own output folder.
+runs/signoff.csv holds the figures of the `make signoff` run, and
+runs/route_eco_sizing.rst the run record with its log excerpts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run F4
+     - limit
+   * - worst setup slack, both modes, every corner
+     - +0.380 ns
+     - at least 0
+   * - worst hold slack, both modes, every corner
+     - +0.069 ns
+     - at least 0
+   * - pins over slew, capacitance or fanout
+     - 0
+     - 0
+   * - clock-pin slew, typical corner
+     - 59.0 ps
+     - at most 150 ps
+   * - CLK insertion delay and skew, slow corner, func / shift
+     - 3.079 / 3.230 ns, 0.328 / 0.556 ns
+     - 3.5 ns, 0.6 ns
+   * - DRC markers, kit deck
+     - 0 (760 Pad.fR markers inside the kit's pad cells not counted)
+     - 0
+   * - LVS
+     - 24 of 24 items
+     - every item
+   * - power, functional workload, typical corner
+     - 57.6 mW
+     - none
+   * - static IR drop, VDD / VSS
+     - 0.39% / 0.33%
+     - 3%
+   * - core utilization
+     - 51.7%
+     - 52% at RTL freeze
+   * - mutants, all modules / control logic
+     - 23 of 30 / 17 of 20
+     - 26 / 14
+
+The release run's figures and the `make signoff` run's come from the same
+layout. At a release the kit's extra DRC rules are not run (signoff's own
+note: "a release of over 10,000 cells"); the `make signoff` run runs them.
+
+What is open
+------------
+
+- Mutants over all modules, 23 of 30 (bar 26). Four survivors need a
+  nonzero reference sample in engine 1's half of the history or at engine
+  0's boundary, which first arrives 2,048 pass sets (about 17 million clk
+  cycles) after a reset, far beyond the bench's 40 s, and the bench may not
+  preload memories inside the chip; three change bits that no input can
+  bring to a pin. The item stands in signoff/pending.
+- The record check of the release run: runs/signoff.csv at the release
+  commit held run D1's figures, because the release run ran beside run
+  F4's `make signoff`, before that run recorded its own.
+- Run F4's `make signoff` is not one command end to end. Its first sign-off
+  run was killed by the kernel for memory while the release run ran beside
+  it, and `make signoff` ran a second time in the same clone, which rebuilt
+  nothing and ran the sign-off run and the own checks alone.
