@@ -236,3 +236,23 @@ with runs/signoff.csv as committed at the release commit, which still held
 run D1's figures, and one of them lay outside its tolerance (3,636 excepted
 endpoints, recorded as 3,640). The release run read the record before
 `make signoff` had written run F4's figures to it.
+
+The second sign-off run of run F4
+---------------------------------
+
+The second `make -j4 signoff` in the clone ran the sign-off run from
+06:26 to 08:23 (DRC 7,034 s with the kit's extra rules, LVS 2,419 s). Its
+verdict::
+
+   SIGNOFF OPEN sic_chip (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every check passed but mutants, whose row stands in signoff/pending, and
+runs/signoff.csv is recorded from this run. The clock reports and the own
+checks that follow it in the recipe had not ended when these notes were
+written, so their results from this second run were not read; in the
+first run the clock reports (func insertion 3.079 ns, skew 0.328 ns; shift
+3.230 ns, 0.556 ns; SRAM clocks 0.227 ns ahead), their self-test,
+utilization (51.70%), TopMetal2 spacing, the three four-state runs and
+the scan shift passed, and the current check, run by hand on the release
+run's report, passed (worst pad junction 32.1% at pad_vss_right's Metal4
+pin, worst grid segment 79.2% of the Metal3 limit).

@@ -13,20 +13,20 @@ The user guide and specification are in [doc/](doc/index.rst).
 The design is not signed off: one sign-off item stays open. Run F4 built
 the chip from an empty build folder in a clean clone of commit 7639e91
 (`make -j4 signoff`, 8 threads a stage), with the post-route ECO sizing
-drivers on the extracted wires. On its layout the release run passed
-every sign-off check but mutants, which stays open in signoff/pending (23
-of 30 caught, bar 26), and the record of figures: setup, hold, the clock
-checks and the electrical check are met in both modes at every corner, and
-DRC and LVS pass. The kernel
-killed the first sign-off run inside that `make signoff` for memory, when
-the release run ran beside it; `make signoff` then ran again in the same
-clone, rebuilt nothing and ran the sign-off run and the own checks alone
-(runs/route_eco_sizing.rst). Release 1.0 is commit 7639e91; its
-`signoff run --release` failed on mutants and on the record of figures,
-which still held run D1's (doc/release.rst). The RTL was frozen at commit
-33f4236, with one later change to three packed-array selects in the tap
-engine, proved equivalent. The figures below come from run F4 at commit
-7639e91 (runs/signoff.csv).
+drivers on the extracted wires. Its sign-off run passes every check but
+mutants, which stays open in signoff/pending (23 of 30 caught, bar 26), and
+its verdict is SIGNOFF OPEN: setup, hold, the clock checks and the
+electrical check are met in both modes at every corner, and DRC and LVS
+pass. The kernel killed the first sign-off run inside that `make signoff`
+for memory, when the release run ran beside it; `make signoff` then ran
+again in the same clone, rebuilt nothing and ran the sign-off run and the
+own checks alone (runs/route_eco_sizing.rst). Release 1.0 is commit
+7639e91; its `signoff run --release` failed on mutants and on the record
+of figures, which still held run D1's (doc/release.rst). The RTL was
+frozen at commit 33f4236, with one later change to three packed-array
+selects in the tap engine, proved equivalent. The figures below come from
+run F4 at commit 7639e91 (runs/signoff.csv, recorded by its second sign-off
+run).
 
 ## Targets and results
 
