@@ -247,12 +247,11 @@ verdict::
    SIGNOFF OPEN sic_chip (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Every check passed but mutants, whose row stands in signoff/pending, and
-runs/signoff.csv is recorded from this run. The clock reports and the own
-checks that follow it in the recipe had not ended when these notes were
-written, so their results from this second run were not read; in the
-first run the clock reports (func insertion 3.079 ns, skew 0.328 ns; shift
-3.230 ns, 0.556 ns; SRAM clocks 0.227 ns ahead), their self-test,
-utilization (51.70%), TopMetal2 spacing, the three four-state runs and
-the scan shift passed, and the current check, run by hand on the release
-run's report, passed (worst pad junction 32.1% at pad_vss_right's Metal4
-pin, worst grid segment 79.2% of the Metal3 limit).
+runs/signoff.csv is recorded from this run. The clock reports that follow
+it in the recipe passed in both modes (func insertion 3.079 ns, skew
+0.328 ns; shift 3.230 ns, 0.556 ns; SRAM clocks 0.227 ns ahead), and so did
+their self-test, and the own checks passed 7 of 7: utilization (51.70%),
+TopMetal2 spacing, currents (worst pad junction 32.1% at pad_vss_right's
+Metal4 pin, worst grid segment 79.2% of the Metal3 limit), the three
+four-state runs and the scan shift. The second `make signoff` ended at
+08:33 with exit status 0.
