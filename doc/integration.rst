@@ -11,7 +11,7 @@ is specified in :doc:`interface`, and the arithmetic in :doc:`processing`.
 
 The chip is not signed off: one item of the project's sign-off, the share of
 injected design faults that the test bench catches, stays open, and no
-figure of the chip itself misses its limit. Figures below come from run F4,
+figure of the chip itself misses its limit. Figures below come from run F5,
 the layout of release 1.0 that the hand-off files are built from, and the
 open items are listed at the end.
 
@@ -310,7 +310,7 @@ most significant byte first.
 
 The first output byte leaves at most 8 ``sclk`` cycles after the last
 received byte is captured. The bench's workload run measured 3 cycles, on
-the RTL and on the final netlist of run F4. A missing or doubled
+the RTL and on the final netlist of run F5. A missing or doubled
 reference frame, a broken-off frame and a late prediction each set a STATUS
 bit. :doc:`interface` gives the frame rules in full.
 
@@ -319,7 +319,7 @@ Board timing
 
 The timing of the chip assumes the board drivers and loads below at every
 port, and the budgets are taken at the pads. The setup, hold and
-clock-to-output that the layout of run F4 achieves at each pad, at both
+clock-to-output that the layout of run F5 achieves at each pad, at both
 corners, are in :doc:`board_timing`, where every margin is positive.
 
 .. list-table::
@@ -380,7 +380,7 @@ corner, so the tester strobe stands late in the cycle.
 Power and IR drop
 -----------------
 
-Power comes from the sign-off power check on the final netlist of run F4 with
+Power comes from the sign-off power check on the final netlist of run F5 with
 its extracted parasitics, at the typical corner (1.20 V, 25 C) in functional
 mode. Its activity comes from the bench's workload run. After a reset and a
 write of STEP, nine sample periods of 125 us carry a QPSK transmit reference
@@ -393,7 +393,7 @@ that power.
    :header-rows: 1
 
    * - figure
-     - run F4
+     - run F5
      - limit
      - source
    * - total power
@@ -442,7 +442,7 @@ have straps of their own to the core ring.
 Known misses
 ------------
 
-No figure of the chip misses its limit on run F4: setup and hold are met in
+No figure of the chip misses its limit on run F5: setup and hold are met in
 both modes at every corner (worst setup +0.380 ns, worst hold +0.069 ns),
 and so are the clock checks, slew, capacitance and fanout, DRC and LVS. One
 item of the project's sign-off stays open:
@@ -451,7 +451,7 @@ item of the project's sign-off stays open:
    :header-rows: 1
 
    * - item
-     - figure, run F4
+     - figure, run F5
      - target
    * - design faults injected into the RTL and caught by the bench
      - 23 of 30

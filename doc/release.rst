@@ -1,12 +1,20 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7639e91 of this repository. It is not signed off.
-Its release run, `signoff run signoff/sic_chip.toml --release`, ended with
-SIGNOFF FAIL on two checks: mutants, which stays open (the bench catches 23
-of 30 injected design faults, and the bar is 26), and the record of
-figures, which at the release commit still held run D1's figures. Every
-other check passed, and no figure of the chip misses its limit.
+Release 1.0 is commit e2f9920 of this repository, tagged v1.0. It is not
+signed off. From a clean clone of the release commit, `make signoff` ran
+once and gave SIGNOFF OPEN: every check passed but mutants, which stays
+open (the bench catches 23 of 30 injected design faults, and the bar is
+26). The release run, `signoff run signoff/sic_chip.toml --release`,
+ended with SIGNOFF FAIL on mutants alone, since at a release an open item
+fails; its other 28 checks passed, the record of figures among them. No
+figure of the chip misses its limit.
+
+The tag v1.0 first stood at commit 7639e91, whose release run failed on a
+stale record of figures as well and whose `make signoff` had to run its
+sign-off part twice (runs/route_eco_sizing.rst). Commit e2f9920 differs
+from it only in documentation and run records, and its layout is the same
+file (the final database has the same SHA-256 in both runs).
 
 What the release holds
 ----------------------
@@ -50,18 +58,19 @@ pad; both pages were written from the release run's layout.
 The release run
 ---------------
 
-Run F4 is the release run: a clean clone of commit 7639e91 with an empty
-build folder, in which `make -j4 signoff` ran once (8 threads for every
-flow stage), and `signoff run signoff/sic_chip.toml --release` ran beside
-its sign-off run on the same layout, with its own output folder.
-runs/signoff.csv holds the figures of the `make signoff` run, and
-runs/route_eco_sizing.rst the run record with its log excerpts.
+Run F5 is the release run: a clean clone of commit e2f9920 with no build
+folder, in which `make -j4 signoff` ran once (8 threads for every flow
+stage) with nothing beside it, and then, once its sign-off run had ended,
+`signoff run signoff/sic_chip.toml --release` ran on the same layout with
+its own output folder and no other sign-off run beside it. runs/signoff.csv holds the figures of the `make
+signoff` run, and runs/release_run.rst the run record with its log
+excerpts and what was not run.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run F4
+     - run F5
      - limit
    * - worst setup slack, both modes, every corner
      - +0.380 ns
@@ -107,13 +116,9 @@ What is open
 - Mutants over all modules, 23 of 30 (bar 26). Four survivors need a
   nonzero reference sample in engine 1's half of the history or at engine
   0's boundary, which first arrives 2,048 pass sets (about 17 million clk
-  cycles) after a reset, far beyond the bench's 40 s, and the bench may not
-  preload memories inside the chip; three change bits that no input can
-  bring to a pin. The item stands in signoff/pending.
-- The record check of the release run: runs/signoff.csv at the release
-  commit held run D1's figures, because the release run ran beside run
-  F4's `make signoff`, before that run recorded its own.
-- Run F4's `make signoff` is not one command end to end. Its first sign-off
-  run was killed by the kernel for memory while the release run ran beside
-  it, and `make signoff` ran a second time in the same clone, which rebuilt
-  nothing and ran the sign-off run and the own checks alone.
+  cycles, 165 ms) after a reset. At the bench's 1.4 to 1.7 ms of chip time
+  a second, one run to that sample would take 100 to 120 s alone, against
+  40 s for all twelve runs together, and the bench may not preload
+  memories inside the chip; three change bits that no input can bring to a
+  pin. The item stands in signoff/pending, and the release run fails on
+  it.

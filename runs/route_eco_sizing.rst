@@ -255,3 +255,7 @@ TopMetal2 spacing, currents (worst pad junction 32.1% at pad_vss_right's
 Metal4 pin, worst grid segment 79.2% of the Metal3 limit), the three
 four-state runs and the scan shift. The second `make signoff` ended at
 08:33 with exit status 0.
+
+Run F5, the release run of release 1.0 at commit e2f9920, repeated run F4
+in one `make signoff` with nothing else beside it; its record is
+runs/release_run.rst.

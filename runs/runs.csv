@@ -28,3 +28,4 @@ F1,6_1_final,0.170,0.000,0.172,0.052,0,0 router markers (4 nets without a wire),
 F2,5_2_repair,not read,not read,not read,not read,not read,stopped,not read,not read,route_eco_sizing.rst
 F3,1_synth,not read,not read,not read,not read,not read,stopped,not read,not read,route_eco_sizing.rst
 F4,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,route_eco_sizing.rst
+F5,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,release_run.rst

@@ -10,27 +10,24 @@ The user guide and specification are in [doc/](doc/index.rst).
 
 <img src="runs/route.png" width="320" alt="routed chip: pad ring, four SRAM rows, engine channels and spine">
 
-The design is not signed off: one sign-off item stays open. Run F4 built
-the chip from an empty build folder in a clean clone of commit 7639e91
-(`make -j4 signoff`, 8 threads a stage), with the post-route ECO sizing
-drivers on the extracted wires. Its sign-off run passes every check but
-mutants, which stays open in signoff/pending (23 of 30 caught, bar 26), and
-its verdict is SIGNOFF OPEN: setup, hold, the clock checks and the
-electrical check are met in both modes at every corner, and DRC and LVS
-pass. The kernel killed the first sign-off run inside that `make signoff`
-for memory, when the release run ran beside it; `make signoff` then ran
-again in the same clone, rebuilt nothing and ran the sign-off run and the
-own checks alone (runs/route_eco_sizing.rst). Release 1.0 is commit
-7639e91; its `signoff run --release` failed on mutants and on the record
-of figures, which still held run D1's (doc/release.rst). The RTL was
-frozen at commit 33f4236, with one later change to three packed-array
-selects in the tap engine, proved equivalent. The figures below come from
-run F4 at commit 7639e91 (runs/signoff.csv, recorded by its second sign-off
-run).
+The design is not signed off: one sign-off item stays open. Release 1.0
+is commit e2f9920 (tag v1.0). Run F5 built it with one command,
+`make -j4 signoff` (8 threads a stage), in a clean clone with no build
+folder: its sign-off run passes every check but mutants, which stays open
+in signoff/pending (23 of 30 caught, bar 26), and its verdict is SIGNOFF
+OPEN. Setup, hold, the clock checks and the electrical check are met in
+both modes at every corner, and DRC and LVS pass. Its release run,
+`signoff run --release` in the same clone on the same layout, ended with
+SIGNOFF FAIL on mutants alone, since at a release an open item fails; its
+other 28 checks passed, the record of figures among them
+(runs/release_run.rst, doc/release.rst). The RTL was frozen at commit
+33f4236, with one later change to three packed-array selects in the tap
+engine, proved equivalent. The figures below come from run F5 at commit
+e2f9920 (runs/signoff.csv, recorded by its sign-off run).
 
 ## Targets and results
 
-Figures are from run F4 unless the row says otherwise.
+Figures are from run F5 unless the row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -72,13 +69,13 @@ construction, repair in both modes with each corner's wires as sign-off
 reads them and wires split at 1,000 um after global routing, an
 incremental post-route ECO in three passes that sizes drivers on the
 extraction, an own fill, the hand-off package (`make handoff`), the board
-timing sheet and the pad list written from the final layout. On run F4
+timing sheet and the pad list written from the final layout. On run F5
 every sign-off check passes but mutants: design, size, bench, coverage,
 gatesim, structure, crossings, equiv, rtl, placement, macros, grid,
 routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
 clocks, electrical, sdc, constrained, exceptions and goals; lock had
 nothing to compare in the clone's folder (N/A). The electrical check
-passes for the first time. Of the project's own checks, utilization,
+passes, as on run F4. Of the project's own checks, utilization,
 TopMetal2 spacing, grid and pad currents, the four-state runs on the RTL,
 the elaborated RTL and the netlist, the scan shift and the clock reports
 of both modes pass.
@@ -87,18 +84,20 @@ Open, each listed in signoff/pending with its figure and cause:
 - Mutants over all modules: 23 of 30 caught, bar 26 (control logic 17 of
   20, bar 14). Four survivors need a nonzero reference sample in engine
   1's half of the history or at engine 0's boundary, which first arrives
-  2,048 pass sets (about 17 million clk cycles) after a reset, far beyond
-  the bench's 40 s, and the bench may not preload memories inside the
-  chip; three change bits that no input can bring to a pin (bit 3 of a
-  rounded increment that every shift of 4 or more drops, the reset of a
-  synchronizer stage that the first spi_sck edge overwrites before use, and
-  engine-1 reference reads turned into writes with every mask bit low).
-- Release 1.0 (commit 7639e91) is made, but its `signoff run --release`
-  failed: on mutants, and on the record, which at the release commit still
-  held run D1's figures (doc/release.rst).
-- Run F4 is not one `make signoff` end to end: its first sign-off run was
-  killed for memory beside the release run, and the sign-off part ran a
-  second time in the same clone.
+  2,048 pass sets (about 17 million clk cycles, 165 ms) after a reset. The
+  bench simulated 1.4 to 1.7 ms of chip time a second in run F5's sign-off
+  run, so one run to that sample would take 100 to 120 s alone, against
+  40 s for all twelve runs together, and the bench may not preload memories
+  inside the chip. Three change bits that no input can bring to a pin (bit
+  3 of a rounded increment that every shift of 4 or more drops, the reset
+  of a synchronizer stage that the first spi_sck edge overwrites before
+  use, and engine-1 reference reads turned into writes with every mask bit
+  low). Two rounds of better tests took the count from 17 to 21 (test mode,
+  stray writes, a restarted reference) and from 21 to 23 (the saturation
+  case at the least shift); the rest is out of the bench's reach as above
+  (tb/README.rst, Faults out of reach).
+- The release run of release 1.0 fails on mutants, since at a release an
+  open item fails.
 - The top and bottom core supply pads have no strap of their own to the
   core ring and reach it round the corners of the pad ring, so the left and
   right pads carry most of the current. Every pad is within its limits.
