@@ -80,7 +80,8 @@ TopMetal2 spacing, grid and pad currents, the four-state runs on the RTL,
 the elaborated RTL and the netlist, the scan shift and the clock reports
 of both modes pass.
 
-Open, each listed in signoff/pending with its figure and cause:
+Open (the mutants row stands in signoff/pending with its figure and cause;
+the other two items are not sign-off checks):
 - Mutants over all modules: 23 of 30 caught, bar 26 (control logic 17 of
   20, bar 14). Four survivors need a nonzero reference sample in engine
   1's half of the history or at engine 0's boundary, which first arrives
