@@ -27,4 +27,5 @@ ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Landing checks
-ci: model ci-function ci-flow ci-flow-selftest flow-early check-floorplan check-floorplan-selftest
+ci: model ci-function own-long-history own-long-history-selftest ci-flow ci-flow-selftest flow-early \
+	check-floorplan check-floorplan-selftest

@@ -611,6 +611,52 @@ def case_resets():
     return stim
 
 
+# Long case, outside the sign-off bench
+#
+# A reference sample reaches engine 1's half of the history (taps 2,048 to
+# 4,095) only 2,048 pass sets after it is written, since every history sample
+# is zero after a CLK-domain reset. This case sends frames at the least safe
+# spacing, so that 2,080 pass sets run in about 179 ms of chip time, and
+# large errors at the largest step, so that the coefficient updates of engine 1 are nonzero from
+# the 2,050th pass set on. It is not one of the sign-off bench's runs, whose
+# twelve runs together must stay within 40 s.
+LONG_FRAMES = 2080
+LONG_SPACING = 2200
+ENGINE_TAPS = model.TAPS // 2
+
+
+def case_long_history():
+    stim = Stimulus("long_history")
+    traffic = Traffic(909, direct_gain=0.5, noise=9000.0, count=LONG_FRAMES)
+    stim.reset()
+    stim.idle(20)
+    stim.write(model.REG_STEP, 0xFFFF)
+    stim.read(model.REG_STEP)
+    for period in range(LONG_FRAMES):
+        if period % 256 == 0:
+            stim.mark()
+        reference, received = traffic.next()
+        if period == 0:
+            after = None
+        elif period == 1:
+            # allow for the memory clear before the first pass set
+            after = PERIOD
+        else:
+            after = LONG_SPACING
+        stim.transfer(received, [reference], after=after)
+    stim.until(2400)
+    stim.read(model.REG_PASS_COUNT)
+    stim.read(model.REG_STATUS)
+    stim.idle(100)
+    stim.end()
+    return stim
+
+
+LONG_CASES = {
+    "long_history": case_long_history,
+}
+
+
 CASES = {
     "workload": case_workload,
     "rst_first_spi": case_rst_first_spi,
@@ -671,7 +717,7 @@ def encode_outputs(outputs):
 
 
 def build(name):
-    stim = CASES[name]()
+    stim = {**CASES, **LONG_CASES}[name]()
     chip = model.SicChip(engines=2)
     try:
         outputs, reads = chip.run(stim.ops)
@@ -690,6 +736,18 @@ def build(name):
         floor_errors = list(zip(FLOOR_ERRORS[0::2], FLOOR_ERRORS[1::2]))
         if any(model.reciprocal_step(i, q, model.NORMALIZER_FLOOR, 0xFFFF)[2] != 4 for i, q in floor_errors):
             raise SystemExit("gen_vectors: case saturation does not reach H = 4 at the normalizer floor")
+    if name == "long_history":
+        core = chip.core
+        upper = np.count_nonzero(core.coeff_i[:, ENGINE_TAPS:]) + np.count_nonzero(core.coeff_q[:, ENGINE_TAPS:])
+        if upper == 0:
+            raise SystemExit("gen_vectors: case long_history moves no coefficient of engine 1")
+        if chip.stats["pass_sets"] < ENGINE_TAPS + 2:
+            raise SystemExit(f"gen_vectors: case long_history runs only {chip.stats['pass_sets']} pass sets")
+        late = sum(1 for frame in chip.frames if frame["flags"]["late"])
+        if late:
+            raise SystemExit(f"gen_vectors: case long_history has {late} late frames")
+        print(f"long_history: {upper} nonzero coefficients of engine 1 after "
+              f"{chip.stats['pass_sets']} pass sets", flush=True)
     return stim, chip, outputs, reads
 
 
@@ -706,7 +764,9 @@ def summary(name, stim, chip, outputs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES),
+                        help="cases to write (default: every case of the sign-off bench; "
+                             "long_history only when named)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for name in args.cases:

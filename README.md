@@ -123,4 +123,5 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the design off.
 | `make pad-list` | doc/pads.rst from the final layout, checked against the pad table |
 | `make handoff` | the hand-off package with its manifest in build/handoff |
 | `make signoff` | everything from a clean checkout to the GDS and views, then `signoff run --record`, the clock reports and the own checks |
-| `make own-checks` | utilization, TopMetal2 spacing, currents, unknown outputs and scan shift |
+| `make own-checks` | utilization, TopMetal2 spacing, currents, unknown outputs, scan shift and the long-history run |
+| `make own-long-history` | the bench's vector player over 2,080 pass sets, outside the sign-off bench (about 3 minutes) |
