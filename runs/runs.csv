@@ -29,3 +29,4 @@ F2,5_2_repair,not read,not read,not read,not read,not read,stopped,not read,not 
 F3,1_synth,not read,not read,not read,not read,not read,stopped,not read,not read,route_eco_sizing.rst
 F4,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,route_eco_sizing.rst
 F5,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,release_run.rst
+L1,bench only,not run,not run,not run,not run,not run,not run,not run,not run,mutants_long_history.rst
