@@ -48,7 +48,7 @@ Serious findings
      - The RESET bits and the ``spi_cs_n`` clear, driven by flops inside the chains, cleared flops in mid-shift.
      - serious
      - In test mode those clears are gated off and ``rst_n`` is the only clear.
-     - Scan shift simulation through every chain on the final netlist (``make own-scan-shift``), which passes on runs B4, F4 and F5.
+     - Scan shift simulation through every chain on the final netlist (``make own-scan-shift``), which passes on runs B4, F4, F5 and F6.
    * - R7
      - SRAM input hold is long at the slow corner too (0.85 to 1.11 ns), about 0.75 ns more than a neighbouring flop gives, on about 1,400 pins.
      - serious

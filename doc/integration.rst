@@ -459,10 +459,15 @@ item of the project's sign-off stays open:
 
 The four faults that need most of the missing coverage lie in the second tap
 engine's half of the reference history, which first holds a nonzero sample
-about 2,048 sample periods (256 ms) after a reset, longer than the bench
-runs; three more change bits that no input can bring to a pin. The bench
-checks every output frame bit-exact against the reference model, on the
-RTL and on both netlists.
+2,048 sample periods (256 ms at 8 kS/s) after a reset, longer than the
+sign-off bench runs; three more change bits that no input can bring to a
+pin. The bench checks every output frame bit-exact against the reference
+model, on the RTL and on both netlists. A longer run of the same bench, an
+own check outside the sign-off bench, replays 2,080 sample periods at a
+shorter frame spacing on the RTL and matches every frame, so the second
+engine's arithmetic on real history is simulated too; it fails on each of
+the four faults, but takes about two minutes, beyond the bench's budget
+(runs/mutants_long_history.rst). It was not run on the netlists.
 
 Hand-off files
 --------------

@@ -122,3 +122,19 @@ What is open
   memories inside the chip; three change bits that no input can bring to a
   pin. The item stands in signoff/pending, and the release run fails on
   it.
+
+After the release
+-----------------
+
+Commit 9354208 adds the long-history run (``make own-long-history``), an own
+check outside the sign-off bench that replays 2,080 sample periods on the
+RTL, bit-exact against the model, so that reference samples reach engine
+1's half of the history. It fails on each of the four mutants above that
+need such a sample, when run by hand on the sign-off's mutated bench, but
+takes 100 to 130 s, beyond the 40 s of the bench's twelve runs, so the
+mutants item stays open (runs/mutants_long_history.rst). No file of the
+design, the flow or the sign-off bench changed. Run F6, `make -j4 signoff`
+in a clean clone of that commit, rebuilt the same final database (the same
+SHA-256) and gave the same verdict, SIGNOFF OPEN on mutants alone, with all
+eight own checks passing (runs/closing_run.rst). The release's contents are
+unchanged; no release run was made on commit 9354208.

@@ -74,18 +74,24 @@ What was built
 Figures
 -------
 
-The long-history run on the RTL (``make own-long-history`` and the script
-itself, three runs, on a machine shared with other runs)::
+The long-history run on the RTL: three runs of the script and
+``make own-long-history`` at commit 9354208 on a machine shared with other
+runs, then the same check in a CI dry run (a clean clone with an empty HOME)
+and in run F6's ``make signoff`` (runs/closing_run.rst)::
 
    Long history: this build passes the workload run
    Long history: 2080 output frames bit-exact, chip time 179ms, wall time 102.9 s, speed 1.738 ms/s
    Long history: 2080 output frames bit-exact, chip time 179ms, wall time 115.6 s, speed 1.548 ms/s
    Long history: 2080 output frames bit-exact, chip time 179ms, wall time 125.7 s, speed 1.423 ms/s
+   Long history: 2080 output frames bit-exact, chip time 179ms, wall time 116.4 s, speed 1.536 ms/s   (CI dry run)
+   Long history: 2080 output frames bit-exact, chip time 179ms, wall time 107.3 s, speed 1.667 ms/s   (run F6)
 
-The speed probe, in two of those runs::
+The speed probe, in four of those runs::
 
    Long history: the speed probe runs 2.912 ms/s over 230 frames
    Long history: the speed probe runs 3.235 ms/s over 230 frames; 2,049 pass sets (164 ms) need at least 51 s at that speed, against 40 s for all twelve sign-off runs
+   Long history: the speed probe runs 2.012 ms/s over 230 frames; 2,049 pass sets (164 ms) need at least 81 s at that speed, against 40 s for all twelve sign-off runs   (CI dry run)
+   Long history: the speed probe runs 2.829 ms/s over 230 frames; 2,049 pass sets (164 ms) need at least 58 s at that speed, against 40 s for all twelve sign-off runs   (run F6)
 
 A first build of the same probe with the sign-off command's own cell
 models ran 2.524 ms/s (20 ms in 7.9 s).
@@ -133,8 +139,8 @@ Result
 
 The long-history run reaches all four survivors, but it takes 100 to 130 s
 on the RTL, and the pin-only probe shows that the design itself simulates
-2.5 to 3.3 ms of chip time a second when built as the sign-off bench is,
-so no run to engine 1's history can take less than about 50 s, beyond the
+2.0 to 3.2 ms of chip time a second when built as the sign-off bench is, so
+no run to engine 1's history can take less than about 50 s, beyond the
 40 s that the twelve runs share. The run stays outside the bench, as the
 own check ``own-long-history`` in ``make signoff`` and ``make ci``, and the
 mutants row stays listed in signoff/pending with these figures. The other

@@ -30,3 +30,4 @@ F3,1_synth,not read,not read,not read,not read,not read,stopped,not read,not rea
 F4,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,route_eco_sizing.rst
 F5,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,release_run.rst
 L1,bench only,not run,not run,not run,not run,not run,not run,not run,not run,mutants_long_history.rst
+F6,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,closing_run.rst

@@ -20,20 +20,28 @@ both modes at every corner, and DRC and LVS pass. Its release run,
 `signoff run --release` in the same clone on the same layout, ended with
 SIGNOFF FAIL on mutants alone, since at a release an open item fails; its
 other 28 checks passed, the record of figures among them
-(runs/release_run.rst, doc/release.rst). The RTL was frozen at commit
-33f4236, with one later change to three packed-array selects in the tap
-engine, proved equivalent. The figures below come from run F5 at commit
-e2f9920 (runs/signoff.csv, recorded by its sign-off run).
+(runs/release_run.rst, doc/release.rst). Commit 9354208 adds the
+long-history run, an own check that replays 2,080 sample periods so that
+reference samples reach the second engine's half of the history; it
+changes no file of the design, the flow or the sign-off bench. Run F6, the
+same one command in a clean clone of commit 9354208, rebuilt the same final
+database (the same SHA-256 as run F5) and gave the same verdict, SIGNOFF
+OPEN on mutants alone, with all eight own checks passing
+(runs/closing_run.rst). The RTL was frozen at commit 33f4236, with one
+later change to three packed-array selects in the tap engine, proved
+equivalent. The figures below come from run F6 at commit 9354208
+(runs/signoff.csv, recorded by its sign-off run), and equal run F5's.
 
 ## Targets and results
 
-Figures are from run F5 unless the row says otherwise.
+Figures are from run F6 unless the row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | tap updates per sample period | at least 16,384 | 16,384 | bench `workload` |
 | latency, last received byte to first output byte | at most 8 sclk cycles | 3 | bench, every traffic run |
 | output bit-exact to the reference model | every frame | 8 of 8 cases | bench |
+| the same over 2,080 sample periods, so that samples reach the second engine's half of the history | every frame | 2,080 of 2,080 frames, 107 s of simulation (RTL only) | own-long-history, outside the sign-off bench |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 | sign-off gatesim |
 | final netlist against the RTL | every register | passes (49 of 25,827 points on random cycles) | sign-off rtl |
 | setup and hold slack, routed, extracted, every mode and corner | at least 0 | met: worst setup +0.380 ns, worst hold +0.069 ns over both modes and every corner | sign-off slack |
@@ -56,7 +64,7 @@ Figures are from run F5 unless the row says otherwise.
 | core utilization | 52% at RTL freeze | 51.7% | own-utilization |
 | cells, logic without buffers and ties | about 32,000 planned, 64,000 ceiling | 52,066 (92,232 at four engines), no synthesis buffer | synthesis, runs/cell_count.rst |
 | coverage, lines and branches | at least 90% | passes (99.2% and 98.8%) | sign-off coverage |
-| mutants over all modules | at least 26 of 30 | 23 of 30 | sign-off mutants |
+| mutants over all modules | at least 26 of 30 | 23 of 30 (the long-history run, outside the bench, fails on the other 4 that need engine 1's history, by hand) | sign-off mutants, runs/mutants_long_history.rst |
 | mutants in control logic | at least 14 of 20 | 17 of 20 | sign-off mutants |
 
 ## Closed and open
@@ -69,34 +77,36 @@ construction, repair in both modes with each corner's wires as sign-off
 reads them and wires split at 1,000 um after global routing, an
 incremental post-route ECO in three passes that sizes drivers on the
 extraction, an own fill, the hand-off package (`make handoff`), the board
-timing sheet and the pad list written from the final layout. On run F5
+timing sheet and the pad list written from the final layout. On run F6
 every sign-off check passes but mutants: design, size, bench, coverage,
 gatesim, structure, crossings, equiv, rtl, placement, macros, grid,
 routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
 clocks, electrical, sdc, constrained, exceptions and goals; lock had
-nothing to compare in the clone's folder (N/A). The electrical check
-passes, as on run F4. Of the project's own checks, utilization,
-TopMetal2 spacing, grid and pad currents, the four-state runs on the RTL,
-the elaborated RTL and the netlist, the scan shift and the clock reports
-of both modes pass.
+nothing to compare in the clone's folder (N/A). Of the project's own
+checks, utilization, TopMetal2 spacing, grid and pad currents, the
+four-state runs on the RTL, the elaborated RTL and the netlist, the scan
+shift, the long-history run and the clock reports of both modes pass.
 
 Open (the mutants row stands in signoff/pending with its figure and cause;
 the other two items are not sign-off checks):
 - Mutants over all modules: 23 of 30 caught, bar 26 (control logic 17 of
   20, bar 14). Four survivors need a nonzero reference sample in engine
   1's half of the history or at engine 0's boundary, which first arrives
-  2,048 pass sets (about 17 million clk cycles, 165 ms) after a reset. The
-  bench simulated 1.4 to 1.7 ms of chip time a second in run F5's sign-off
-  run, so one run to that sample would take 100 to 120 s alone, against
-  40 s for all twelve runs together, and the bench may not preload memories
-  inside the chip. Three change bits that no input can bring to a pin (bit
-  3 of a rounded increment that every shift of 4 or more drops, the reset
-  of a synchronizer stage that the first spi_sck edge overwrites before
-  use, and engine-1 reference reads turned into writes with every mask bit
-  low). Two rounds of better tests took the count from 17 to 21 (test mode,
-  stray writes, a restarted reference) and from 21 to 23 (the saturation
-  case at the least shift); the rest is out of the bench's reach as above
-  (tb/README.rst, Faults out of reach).
+  in the 2,049th pass set after a reset, at least 16.8 million clk cycles
+  (164 ms) later. Three attempts: two rounds of better tests took the
+  count from 17 to 21 (test mode, stray writes, a restarted reference) and
+  from 21 to 23 (the saturation case at the least shift); the third, run
+  L1, built the long-history run, which fails on all four when run by hand
+  on the sign-off's mutated bench (at output frames 2,051 to 2,059), but
+  takes 100 to 130 s, while the design alone simulates 2.0 to 3.2 ms of
+  chip time a second, so no run to that sample fits the 40 s that the
+  bench's twelve runs share, and the bench may not preload memories inside
+  the chip (runs/mutants_long_history.rst). Three survivors change bits
+  that no input can bring to a pin (bit 3 of a rounded increment that
+  every shift of 4 or more drops, the reset of a synchronizer stage that
+  the first spi_sck edge overwrites before use, and engine-1 reference
+  reads turned into writes with every mask bit low); see tb/README.rst,
+  Faults out of reach.
 - The release run of release 1.0 fails on mutants, since at a release an
   open item fails.
 - The top and bottom core supply pads have no strap of their own to the
