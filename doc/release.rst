@@ -131,7 +131,7 @@ check outside the sign-off bench that replays 2,080 sample periods on the
 RTL, bit-exact against the model, so that reference samples reach engine
 1's half of the history. It fails on each of the four mutants above that
 need such a sample, when run by hand on the sign-off's mutated bench, but
-takes 100 to 130 s, beyond the 40 s of the bench's twelve runs, so the
+takes about 100 to 130 s, beyond the 40 s of the bench's twelve runs, so the
 mutants item stays open (runs/mutants_long_history.rst). No file of the
 design, the flow or the sign-off bench changed. Run F6, `make -j4 signoff`
 in a clean clone of that commit, rebuilt the same final database (the same

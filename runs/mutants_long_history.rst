@@ -85,6 +85,7 @@ and in run F6's ``make signoff`` (runs/closing_run.rst)::
    Long history: 2080 output frames bit-exact, chip time 179ms, wall time 125.7 s, speed 1.423 ms/s
    Long history: 2080 output frames bit-exact, chip time 179ms, wall time 116.4 s, speed 1.536 ms/s   (CI dry run)
    Long history: 2080 output frames bit-exact, chip time 179ms, wall time 107.3 s, speed 1.667 ms/s   (run F6)
+   Long history: 2080 output frames bit-exact, chip time 179ms, wall time 98.6 s, speed 1.814 ms/s   (CI dry run on the commit of run F6's record)
 
 The speed probe, in four of those runs::
 
@@ -137,7 +138,7 @@ figure is this hand count, not the sign-off command's.
 Result
 ------
 
-The long-history run reaches all four survivors, but it takes 100 to 130 s
+The long-history run reaches all four survivors, but it takes about 100 to 130 s
 on the RTL, and the pin-only probe shows that the design itself simulates
 2.0 to 3.2 ms of chip time a second when built as the sign-off bench is, so
 no run to engine 1's history can take less than about 50 s, beyond the

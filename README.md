@@ -98,7 +98,7 @@ the other two items are not sign-off checks):
   from 21 to 23 (the saturation case at the least shift); the third, run
   L1, built the long-history run, which fails on all four when run by hand
   on the sign-off's mutated bench (at output frames 2,051 to 2,059), but
-  takes 100 to 130 s, while the design alone simulates 2.0 to 3.2 ms of
+  takes about 100 to 130 s, while the design alone simulates 2.0 to 3.2 ms of
   chip time a second, so no run to that sample fits the 40 s that the
   bench's twelve runs share, and the bench may not preload memories inside
   the chip (runs/mutants_long_history.rst). Three survivors change bits
