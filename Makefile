@@ -14,6 +14,7 @@ include model/Makefile.inc
 include flow/Makefile.inc
 include signoff/checks.inc
 include flow/back.inc
+include eco/eco1.inc
 
 # Run the bench on the RTL through sign-off
 bench:
@@ -27,5 +28,5 @@ ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Landing checks
-ci: model ci-function own-long-history own-long-history-selftest ci-flow ci-flow-selftest flow-early \
+ci: model ci-function eco1-validate own-long-history own-long-history-selftest ci-flow ci-flow-selftest flow-early \
 	check-floorplan check-floorplan-selftest
