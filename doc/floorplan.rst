@@ -222,13 +222,40 @@ Power
 -----
 
 ``VDD`` and ``VSS`` come in on one core supply pad pair per edge and reach
-every pad's supply rails through the pads' abutment. A core ring in the
-42.88 um band runs on TopMetal1 (left and right sides) and TopMetal2 (top and
-bottom sides), each line 10 um wide, 5 um apart and 7 um outside the core,
-and it is strapped to the supply rails of every pad. A mesh of 4 um lines
-at a 60 um pitch, VDD and VSS 30 um apart, runs upright on TopMetal1 and
-across on TopMetal2 and feeds the Metal1 rails of the rows through via
-stacks.
+every pad's supply rails through the pads' abutment. The rails lie on the
+core side of the pad ring, VDD on TopMetal1 from 40 to 22 um inside the
+pads' core edge and VSS from 20 to 2 um. A core ring in the 42.88 um band
+runs on TopMetal1 (left and right sides) and TopMetal2 (top and bottom
+sides), each line 10 um wide, 5 um apart and 7 um outside the core. A mesh
+of 4 um lines at a 60 um pitch, VDD and VSS 30 um apart, runs upright on
+TopMetal1 and across on TopMetal2 and feeds the Metal1 rails of the rows
+through via stacks.
+
+In release 1.0 the ring is strapped to the pad rails on the left and right
+edges only: TopMetal2 straps, 8.33 um or 13.33 um wide and about 61 um
+long, join every pad's rails to the ring's TopMetal1 sides through
+TopVia2. The flow asks for straps on all four edges, but on the top and
+bottom edges the strap it plans runs upright on TopMetal2, the layer of
+the ring line that it must reach. It is cut 2 um short of that line, so it
+touches nothing, and the grid generator drops it as unconnected. The top
+and bottom supply pads therefore feed the core only along the pad ring's
+rails round the corners, and the left and right pads carry most of the
+current (about 40% of each net each, against 9% to 11% for the top and
+bottom pads).
+
+ECO 1 (release 1.1) adds the missing straps as a metal-only change on
+release 1.0's layout. Every pad of the top and bottom edges gets a 5 um VDD
+strap on TopMetal2, which lands on the pad's TopMetal1 VDD rail through
+TopVia2 (on the VDD pad, on its own TopMetal2 pin) and merges with the
+ring's TopMetal2 VDD line. Its 5 um VSS strap runs on TopMetal1 from the
+pad's VSS rail under the VDD line and drops onto the VSS line through
+TopVia2. Each strap alone carries the whole net current of 48 mA with a
+margin of 1.5 (TopMetal1 needs 4.8 um, TopMetal2 4.5 um, and 8 TopVia2
+cuts, against 18 on each VDD rail landing and 10 on each VSS ring landing).
+Every strap keeps 5 um from the mesh lines of the other net and from the
+vias of both. The 35 pads of the two edges get 70 straps, as the left and
+right edges have one at each pad, and each edge's pads then take 21% to 29%
+of each net's current. :doc:`release` gives the figures.
 
 The grid does not reach an SRAM by itself, so a macro grid over every SRAM
 puts 4 um Metal5 straps across it at a 50 um pitch, 10 um from its edge, with
@@ -239,11 +266,12 @@ MX alike. Signals cross the SRAMs on Metal5 between these straps.
 
 Where a TopMetal2 line is wider than 5 um, every TopMetal2 line beside it
 over more than 50 um keeps 5 um (the kit's rule TM2.bR). The lines wider
-than 5 um are the ring lines (10 um) and the straps that join the ring to
-the supply rails of every pad (8.33 um on the bottom and top edges, 13.33 um
-on the left and right edges, about 61 um long). The floorplan check measures
-every pair of TopMetal2 supply lines, and the closest pair beside a wide
-line is the ring's own pair, at exactly 5 um (run 5).
+than 5 um are the ring lines (10 um) and the straps of the left and right
+edges (8.33 um and 13.33 um). The straps that ECO 1 adds are 5 um wide, so
+the rule does not apply to them. The own TopMetal2 check measures every
+pair of TopMetal2 lines in the GDS that run side by side for more than
+50 um beside a wide line. The closest such pair is 6.6 um apart in release
+1.0 and in ECO 1 alike.
 
 Routing layers
 --------------
