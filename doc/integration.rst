@@ -12,8 +12,12 @@ is specified in :doc:`interface`, and the arithmetic in :doc:`processing`.
 The chip is not signed off: one item of the project's sign-off, the share of
 injected design faults that the test bench catches, stays open, and no
 figure of the chip itself misses its limit. Figures below come from run F5,
-the layout of release 1.0 that the hand-off files are built from, and the
-open items are listed at the end.
+the layout of release 1.0, and the open items are listed at the end. The
+hand-off files are built from release 1.1, which is release 1.0 with straps
+added on the top metals between the core ring and the top and bottom pads
+(ECO 1). ECO 1 changes no pin, cell or signal wire, so the pinout, the pad
+list and the board timing of release 1.0 hold for release 1.1, and
+:doc:`release` gives its own sign-off figures.
 
 Pinout
 ------
@@ -472,9 +476,11 @@ the four faults, but takes about two minutes, beyond the bench's budget
 Hand-off files
 --------------
 
-``make handoff`` copies the files below from the final layout into
+``make handoff`` copies the files below from release 1.1's layout into
 build/handoff, with a manifest that gives each file's generator, the commit
-checked out when the package was made, and its SHA-256.
+checked out when the package was made, and its SHA-256. ``make
+handoff-v1.0`` builds release 1.0's package in build/handoff_v1.0 the same
+way.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,132 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 13e3a8c of this repository, tagged v1.1. It is
+release 1.0's layout with one engineering change order, ECO 1, which adds
+straps on the top metals between the core ring and the pads of the top and
+bottom edges, so that each edge's core supply pair feeds its own side of
+the core. Release 1.0's RTL, constraints and the scripts that build its
+database are unchanged, and `make signoff` still rebuilds release 1.0's
+database bit for bit before it applies the ECO. Like release 1.0, release
+1.1 is not signed off: every check of both sign-off configurations passes
+but mutants, which stays open for the same reason.
+
+What ECO 1 changes
+~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the ring is strapped to the pad rails on the left and right
+edges only, and the top and bottom core supply pads reach the core round
+the corners of the pad ring, carrying 9% to 11% of each net's current.
+ECO 1 puts a 5 um VDD strap on TopMetal2 and a 5 um VSS strap on TopMetal1,
+with TopVia2 landings, at each of the 35 pads of the top and bottom edges
+(:doc:`floorplan` gives the geometry, runs/eco1_straps.rst the cause and
+the trial). In the GDS, TopMetal1 and TopMetal2 fill within 5 um of a strap
+is removed and drawn again where it fits; no lower layer changes. No cell,
+pin or signal wire changes, so :doc:`pads` and :doc:`board_timing` hold
+for release 1.1 as written from release 1.0's layout.
+
+The ECO's own targets, from run E2 (eco/eco1_targets.py, which reads both
+layouts' currents checks, both sign-off reports and both DEFs):
+
+.. include:: ../runs/eco1_targets.rst
+
+Both layouts give the same figures but for the supply currents and the
+static drop, and for at most 0.14 ps in the hand-off timing models, whose
+parasitics change on the 21 signal nets that run under the new straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1, run E2
+     - limit
+   * - worst setup slack, both modes, every corner
+     - +0.380 ns
+     - at least 0
+   * - worst hold slack, both modes, every corner
+     - +0.069 ns
+     - at least 0
+   * - pins over slew, capacitance or fanout
+     - 0
+     - 0
+   * - clock-pin slew, typical corner
+     - 59.0 ps
+     - at most 150 ps
+   * - CLK insertion delay and skew, slow corner, func / shift
+     - 3.079 / 3.230 ns, 0.328 / 0.556 ns
+     - 3.5 ns, 0.6 ns
+   * - DRC markers, kit deck
+     - 0 (760 Pad.fR markers inside the kit's pad cells not counted)
+     - 0
+   * - LVS
+     - 24 of 24 items
+     - every item
+   * - frozen, against release 1.0's final database
+     - 19 of 19 items; 0 cells added, removed, resized or moved; VDD and VSS rerouted
+     - the kept items unchanged
+   * - power, functional workload, typical corner
+     - 57.6 mW
+     - none
+   * - static IR drop, VDD / VSS
+     - 0.22% / 0.21%
+     - 3%
+   * - core utilization
+     - 51.7%
+     - 52% at RTL freeze
+   * - mutants, all modules / control logic
+     - 23 of 30 / 17 of 20
+     - 26 / 14
+
+
+The release run
+~~~~~~~~~~~~~~~
+
+Run E2 is the release run: a clean clone of commit 13e3a8c with no build
+folder, in which `make -j4 signoff` ran (8 threads for every flow stage).
+It rebuilt release 1.0's final database and GDS, the same files as runs F5
+and F6, applied ECO 1, wrote the views of both layouts and started both
+sign-off runs side by side. A third sign-off run in another build ran
+beside them, and the machine ran out of memory twice: the kernel stopped
+the ECO's sign-off run after 24 checks and, later, release 1.0's sign-off
+run after every check but DRC had passed (mutants open). The ECO's
+sign-off run was repeated by hand in the same clone with the target's own
+command, and its own checks after it. runs/eco1_straps.rst gives the
+timeline and the tool's lines.
+
+The ECO's sign-off run gave SIGNOFF OPEN: 29 checks passed, lock, frozen
+and the metal-only goals among them, and mutants stays open. Release 1.0's
+sign-off run on the rebuilt database passed every check but DRC before it
+stopped, with mutants open; its database and GDS are run F6's files, which
+passed DRC. The release run, `signoff run signoff/sic_chip_eco1.toml
+--release`, started in the same clone once the ECO's figures were
+recorded.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The repository at the release commit holds release 1.0's sources and flow
+unchanged, and adds the ECO's stage and its own checks (eco/), its sign-off
+configuration (signoff/sic_chip_eco1.toml with the same limits as
+signoff/sic_chip.toml) and its row in signoff/pending. `make handoff` now
+collects release 1.1's package in build/handoff, with the same files as
+release 1.0's (the list below) built from the ECO's layout; `make
+handoff-v1.0` still builds release 1.0's package in build/handoff_v1.0.
+
+What is open
+~~~~~~~~~~~~
+
+- Mutants over all modules, 23 of 30 (bar 26), with the same survivors and
+  cause as in release 1.0. The item stands in signoff/pending for both
+  configurations, and the release runs fail on it.
+- ECO 1 places no TopMetal1 fill tile back beside its straps, where none
+  fits; the density rules pass without them.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit e2f9920 of this repository, tagged v1.0. It is not
 signed off. From a clean clone of the release commit, `make signoff` ran
@@ -17,7 +144,7 @@ from it only in documentation and run records, and its layout is the same
 file (the final database has the same SHA-256 in both runs).
 
 What the release holds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The repository at the release commit holds everything that builds the chip
 and judges it: the RTL (rtl/), the bit-exact reference model and its tests
@@ -56,7 +183,7 @@ chip, :doc:`pads` lists the pads and :doc:`board_timing` the timing at each
 pad; both pages were written from the release run's layout.
 
 The release run
----------------
+~~~~~~~~~~~~~~~
 
 Run F5 is the release run: a clean clone of commit e2f9920 with no build
 folder, in which `make -j4 signoff` ran once (8 threads for every flow
@@ -111,7 +238,7 @@ layout. At a release the kit's extra DRC rules are not run (signoff's own
 note: "a release of over 10,000 cells"); the `make signoff` run runs them.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 - Mutants over all modules, 23 of 30 (bar 26). Four survivors need a
   nonzero reference sample in engine 1's half of the history or at engine
@@ -124,7 +251,7 @@ What is open
   it.
 
 After the release
------------------
+~~~~~~~~~~~~~~~~~
 
 Commit 9354208 adds the long-history run (``make own-long-history``), an own
 check outside the sign-off bench that replays 2,080 sample periods on the

@@ -31,3 +31,6 @@ F4,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,route_eco_s
 F5,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,release_run.rst
 L1,bench only,not run,not run,not run,not run,not run,not run,not run,not run,mutants_long_history.rst
 F6,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,closing_run.rst
+E1,eco1 trial,not read,not read,not read,not read,0,BEOL clips as release 1.0,1190177,51.7,eco1_straps.rst
+E2,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,eco1_straps.rst
+E2,eco1 sign-off,0.380,0.000,0.199,0.069,0,0 DRC markers,1190177,51.7,eco1_straps.rst

@@ -10,56 +10,67 @@ The user guide and specification are in [doc/](doc/index.rst).
 
 <img src="runs/route.png" width="320" alt="routed chip: pad ring, four SRAM rows, engine channels and spine">
 
-The design is not signed off: one sign-off item stays open. Release 1.0
-is commit e2f9920 (tag v1.0). Run F5 built it with one command,
-`make -j4 signoff` (8 threads a stage), in a clean clone with no build
-folder: its sign-off run passes every check but mutants, which stays open
-in signoff/pending (23 of 30 caught, bar 26), and its verdict is SIGNOFF
-OPEN. Setup, hold, the clock checks and the electrical check are met in
-both modes at every corner, and DRC and LVS pass. Its release run,
-`signoff run --release` in the same clone on the same layout, ended with
-SIGNOFF FAIL on mutants alone, since at a release an open item fails; its
-other 28 checks passed, the record of figures among them
-(runs/release_run.rst, doc/release.rst). Commit 9354208 adds the
-long-history run, an own check that replays 2,080 sample periods so that
-reference samples reach the second engine's half of the history; it
-changes no file of the design, the flow or the sign-off bench. Run F6, the
-same one command in a clean clone of commit 9354208, rebuilt the same final
-database (the same SHA-256 as run F5) and gave the same verdict, SIGNOFF
-OPEN on mutants alone, with all eight own checks passing
-(runs/closing_run.rst). The RTL was frozen at commit 33f4236, with one
-later change to three packed-array selects in the tap engine, proved
-equivalent. The figures below come from run F6 at commit 9354208
-(runs/signoff.csv, recorded by its sign-off run), and equal run F5's.
+The design is not signed off: one sign-off item stays open. The current
+release is 1.1, commit 13e3a8c (tag v1.1): release 1.0's layout with one
+engineering change order, ECO 1, which adds straps on the top metals
+between the core ring and the 35 pads of the top and bottom edges, so that
+each edge's core supply pair feeds its own side of the core. Run E2 built
+it with one command, `make -j4 signoff` (8 threads a stage), in a clean
+clone with no build folder. The command rebuilt release 1.0's final
+database bit for bit (SHA-256 07e1b26f..., as runs F5 and F6), applied the
+ECO, and ran both sign-off configurations side by side:
+signoff/sic_chip.toml on release 1.0's layout and signoff/sic_chip_eco1.toml
+on the ECO's. ECO 1's sign-off run gave SIGNOFF OPEN: every check
+passed but mutants, which stays open in signoff/pending (23 of 30 caught,
+bar 26), with lock, frozen and the metal-only goals among the 29 passed.
+The machine ran out of memory during the run, with a third sign-off run
+beside it, so the ECO's sign-off run was repeated by hand in the same
+clone. Release 1.0's sign-off run was stopped too, after every check but
+DRC had passed; its database and GDS are the same files as run F6's, which
+passed DRC. The own checks pass on both layouts; release 1.0's currents
+check, whose sign-off report was never written, stands on run F6's, from
+the same files (runs/eco1_straps.rst, doc/release.rst).
+
+Release 1.0 is commit e2f9920 (tag v1.0), built and released by run F5
+(runs/release_run.rst); run F6 rebuilt the same database on commit 9354208,
+which added the long-history run (runs/closing_run.rst). The RTL was frozen
+at commit 33f4236, with one later change to three packed-array selects in
+the tap engine, proved equivalent. The figures below come from run E2 at
+commit 13e3a8c (the sic_chip_eco1 rows of runs/signoff.csv, recorded by the
+ECO's sign-off run; the sic_chip rows are run F6's).
 
 ## Targets and results
 
-Figures are from run F6 unless the row says otherwise.
+Figures are of release 1.1 (ECO 1's layout) from run E2 unless the row says
+otherwise. Where a row gives release 1.0's figure too, it is run F6's.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | tap updates per sample period | at least 16,384 | 16,384 | bench `workload` |
 | latency, last received byte to first output byte | at most 8 sclk cycles | 3 | bench, every traffic run |
 | output bit-exact to the reference model | every frame | 8 of 8 cases | bench |
-| the same over 2,080 sample periods, so that samples reach the second engine's half of the history | every frame | 2,080 of 2,080 frames, 107 s of simulation (RTL only) | own-long-history, outside the sign-off bench |
+| the same over 2,080 sample periods, so that samples reach the second engine's half of the history | every frame | 2,080 of 2,080 frames, 109 s of simulation (RTL only, run E2) | own-long-history, outside the sign-off bench |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 | sign-off gatesim |
 | final netlist against the RTL | every register | passes (49 of 25,827 points on random cycles) | sign-off rtl |
-| setup and hold slack, routed, extracted, every mode and corner | at least 0 | met: worst setup +0.380 ns, worst hold +0.069 ns over both modes and every corner | sign-off slack |
-| slew, capacitance and fanout | library and SDC limits | met: no pin over in either mode at any corner (run D1: 17 over slew, 7 over capacitance) | sign-off electrical |
+| setup and hold slack, routed, extracted, every mode and corner | at least 0 | met: worst setup +0.380 ns, worst hold +0.069 ns over both modes and every corner (as release 1.0) | sign-off slack |
+| slew, capacitance and fanout | library and SDC limits | met: no pin over in either mode at any corner | sign-off electrical |
 | clock-pin slew, typical corner, and port skew | at most 150 ps | met: 59.0 ps | sign-off clocks |
-| CLK insertion delay, slow corner, func / shift | at most 3.5 ns | 3.079 ns / 3.230 ns | flow/scripts/clock_report.tcl, extracted |
+| CLK insertion delay, slow corner, func / shift | at most 3.5 ns | 3.079 ns / 3.230 ns (release 1.0's tree, unchanged by ECO 1) | flow/scripts/clock_report.tcl, extracted |
 | CLK skew over registers and SRAM clock pins, func / shift | at most 0.6 ns | 0.328 ns / 0.556 ns | same |
 | SRAM clocks ahead of the registers (R7) | about 0.3 ns | 0.227 ns on average, spread 0.041 ns | same |
 | nets across an SRAM row not started by a register | none planned | 56 at placement (365 in run B4, 36 in run C3) | placement report |
 | power, func workload | reported, no limit | 57.6 mW | sign-off power |
-| static IR drop | at most 3% | 0.39% (VDD), 0.33% (VSS) | sign-off ir |
-| grid current density | technology LEF limits | worst 79.2% of the Metal3 limit | own-currents |
-| supply pad current | technology LEF limits on the pad's rails, strap and ring | worst 32.1% (20.3 mA on a core ground pad, Metal4 rail) | own-currents |
+| static IR drop | at most 3% | 0.22% (VDD), 0.21% (VSS); release 1.0 0.39%, 0.33% | sign-off ir |
+| grid current density | technology LEF limits | worst 49.5% of the Metal3 limit (release 1.0 79.2%) | own-currents |
+| supply pad current | technology LEF limits on the pad's rails, strap and ring | worst 21.7% (13.7 mA on the top core supply pad, Metal4 rail); release 1.0 32.1% | own-currents |
+| share of each net's current on each core supply pad (ECO 1) | 12.5% to 37.5% | 20.9% to 28.6% (release 1.0 9.0% to 42.2%) | eco1-targets |
+| metal-only change (ECO 1) | no cell added, removed or moved, no signal net rerouted | 0, 0, 0, 0 (the frozen check also counts VDD and VSS, which carry the straps) | sign-off frozen, eco1-targets |
 | scan shift through every chain, final netlist | all-ones and alternating patterns | passes | own-scan-shift |
 | unknown outputs after reset, RTL, elaborated RTL and netlist | none | none | own-xcheck-rtl, -elaborated, -netlist |
 | signal routing and ports | Metal1 to Metal5 | passes, every port on its pad pin's Metal5 | sign-off routing |
 | router markers, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
 | DRC, kit deck | no marker | passes | sign-off drc |
+| TopMetal2 spacing beside lines over 5 um (TM2.bR) | at least 5 um | closest 6.6 um | own-tm2-spacing |
 | LVS | every pin and port on its net | passes, 24 of 24 | sign-off lvs |
 | core utilization | 52% at RTL freeze | 51.7% | own-utilization |
 | cells, logic without buffers and ties | about 32,000 planned, 64,000 ceiling | 52,066 (92,232 at four engines), no synthesis buffer | synthesis, runs/cell_count.rst |
@@ -76,19 +87,24 @@ constraints of both modes, the flow from synthesis to the GDS with scan
 construction, repair in both modes with each corner's wires as sign-off
 reads them and wires split at 1,000 um after global routing, an
 incremental post-route ECO in three passes that sizes drivers on the
-extraction, an own fill, the hand-off package (`make handoff`), the board
-timing sheet and the pad list written from the final layout. On run F6
-every sign-off check passes but mutants: design, size, bench, coverage,
-gatesim, structure, crossings, equiv, rtl, placement, macros, grid,
-routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
-clocks, electrical, sdc, constrained, exceptions and goals; lock had
-nothing to compare in the clone's folder (N/A). Of the project's own
-checks, utilization, TopMetal2 spacing, grid and pad currents, the
-four-state runs on the RTL, the elaborated RTL and the netlist, the scan
-shift, the long-history run and the clock reports of both modes pass.
+extraction, an own fill, ECO 1 (the straps to the top and bottom pads, a
+metal-only stage on release 1.0's database with a sign-off configuration
+of its own), the hand-off package (`make handoff`), the board timing sheet
+and the pad list written from the final layout. On run E2 every sign-off
+check of ECO 1's configuration passes but mutants: lock, design, size,
+bench, coverage, gatesim, structure, crossings, equiv, rtl, frozen,
+placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions and
+goals. Release 1.0's configuration passed the same checks but frozen (not
+configured) and drc (stopped) in run E2, and all of them in run F6 on the
+same files. Of the project's own checks, utilization, TopMetal2
+spacing, grid and pad currents, the scan shift and the four-state netlist
+run pass on both layouts, the four-state runs on the RTL and the elaborated
+RTL, the long-history run and the clock reports of both modes pass, and
+ECO 1's targets pass (runs/eco1_straps.rst).
 
-Open (the mutants row stands in signoff/pending with its figure and cause;
-the other two items are not sign-off checks):
+Open (the mutants rows stand in signoff/pending with their figure and
+cause, one for each configuration):
 - Mutants over all modules: 23 of 30 caught, bar 26 (control logic 17 of
   20, bar 14). Four survivors need a nonzero reference sample in engine
   1's half of the history or at engine 0's boundary, which first arrives
@@ -107,11 +123,18 @@ the other two items are not sign-off checks):
   the first spi_sck edge overwrites before use, and engine-1 reference
   reads turned into writes with every mask bit low); see tb/README.rst,
   Faults out of reach.
-- The release run of release 1.0 fails on mutants, since at a release an
-  open item fails.
-- The top and bottom core supply pads have no strap of their own to the
-  core ring and reach it round the corners of the pad ring, so the left and
-  right pads carry most of the current. Every pad is within its limits.
+- The release runs of releases 1.0 and 1.1 fail on mutants, since at a
+  release an open item fails.
+- ECO 1 removes 188 TopMetal1 fill tiles beside its straps and places none
+  back, since no tile fits there; the density rules still pass.
+- The frozen check counts VDD and VSS as rerouted nets (2), since the
+  straps are their wires; ECO 1's goal bounds the other nets, 0 of 73,585
+  signal nets changed (eco1-targets compares every net of the two DEFs).
+- Run E2's `make signoff` ended with exit status 2: its two sign-off runs
+  were stopped by the machine's out-of-memory killer (a third run beside
+  them took 14 GB), and the ECO's was repeated by hand in the same clone.
+  Two of this chip's sign-off runs side by side need about 44 GB of the
+  machine's 47 GB, so nothing else heavy may run beside `make signoff`.
 
 ## Using the repository
 
@@ -131,7 +154,11 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the design off.
 | `make views` | the hand-off views: LEF, netlist, Liberty and SPEF at three corners, SDC of both modes |
 | `make board-timing` | doc/board_timing.rst from the final layout |
 | `make pad-list` | doc/pads.rst from the final layout, checked against the pad table |
-| `make handoff` | the hand-off package with its manifest in build/handoff |
-| `make signoff` | everything from a clean checkout to the GDS and views, then `signoff run --record`, the clock reports and the own checks |
+| `make eco1` | ECO 1 on release 1.0's final database: build/eco1/final.odb, the GDS, DEF and netlist |
+| `make eco1-views` | the hand-off views of ECO 1's layout |
+| `make handoff` | release 1.1's hand-off package with its manifest in build/handoff |
+| `make handoff-v1.0` | release 1.0's package in build/handoff_v1.0 |
+| `make signoff` | everything from a clean checkout to both layouts and their views, then both sign-off runs side by side with `--record`, the clock reports and the own checks on both layouts |
 | `make own-checks` | utilization, TopMetal2 spacing, currents, unknown outputs, scan shift and the long-history run |
+| `make own-checks-eco1` | the layout's own checks on ECO 1's layout, and ECO 1's targets against release 1.0 |
 | `make own-long-history` | the bench's vector player over 2,080 pass sets, outside the sign-off bench (about 3 minutes) |
