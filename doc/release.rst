@@ -123,6 +123,12 @@ What is open
   configurations, and the release runs fail on it.
 - ECO 1 places no TopMetal1 fill tile back beside its straps, where none
   fits; the density rules pass without them.
+- Release 1.1 rests on a sign-off run repeated by hand after `make
+  signoff` lost it to the out-of-memory killer, and release 1.0's
+  configuration was not run to its end on the rebuilt files. Two sign-off
+  runs of this chip do not fit this machine side by side, so one complete
+  `make signoff` of the release commit, with its sign-off runs one after
+  the other, is still to be run.
 
 
 Release 1.0

@@ -196,8 +196,7 @@ DRC and LVS trial of ECO 1 in the working build, ran beside them::
    Out of memory: Killed process 14878 (python3) total-vm:18927364kB, anon-rss:13788048kB, file-rss:44kB, shmem-rss:0kB, UID:0 pgtables:28384kB oom_score_adj:0
 
 The trial took 14 GB of the machine's 47 GB and the two release runs
-about 34 GB, so the two runs alone fit; the trial should not have run
-beside them. The ECO's sign-off run was started again by hand in the same
+about 34 GB at that moment; the trial should not have run beside them. The ECO's sign-off run was started again by hand in the same
 clone at 01:24, with the command that the target runs
 (`signoff run signoff/sic_chip_eco1.toml --record`), while release 1.0's
 sign-off run went on. To keep the ECO's run alive under the same memory
@@ -207,10 +206,13 @@ open) and DRC in its last rule group, the kit's extra rules::
 
    Out of memory: Killed process 14877 (python3) total-vm:17855868kB, anon-rss:12068368kB, file-rss:68kB, shmem-rss:0kB, UID:0 pgtables:25020kB oom_score_adj:300
 
-Two sign-off runs of this chip side by side peaked at 48 GB with the
-trial beside them and at about 44 GB without it (each run takes up to 14
-GB in the command's own process and 10 GB in DRC and LVS), so the machine
-holds two only just. `make signoff` itself therefore ended with exit
+At that moment only the two sign-off runs ran, and the memory log (free,
+every 20 s) read 48,069 MB in use of 47 GB. Each run takes 12 to 14 GB in
+the command's own process and up to 10 GB more in DRC and LVS, so two of
+this chip's sign-off runs do not fit this machine side by side, with or
+without a third; one run alone peaked at 28 GB. `make signoff` still runs
+them side by side, as the ECO's plan asked, and needs changing before its
+next run. `make signoff` itself therefore ended with exit
 status 2 at 02:23, because its ECO run had died; the ECO's own checks
 and the targets self-test were then run by hand in the clone
 (`make own-checks-eco1 eco1-targets-selftest`) once the repeated run had

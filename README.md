@@ -133,8 +133,11 @@ cause, one for each configuration):
 - Run E2's `make signoff` ended with exit status 2: its two sign-off runs
   were stopped by the machine's out-of-memory killer (a third run beside
   them took 14 GB), and the ECO's was repeated by hand in the same clone.
-  Two of this chip's sign-off runs side by side need about 44 GB of the
-  machine's 47 GB, so nothing else heavy may run beside `make signoff`.
+  The repeated ECO run and release 1.0's run, side by side with nothing
+  else, then reached the machine's 47 GB as well (48 GB in use at 01:58),
+  so the two sign-off runs of `make signoff` do not fit this machine side
+  by side; release 1.1 rests on that hand-repeated run, and one complete
+  `make signoff` on this commit is still to be run.
 
 ## Using the repository
 
