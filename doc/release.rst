@@ -101,8 +101,11 @@ and the metal-only goals among them, and mutants stays open. Release 1.0's
 sign-off run on the rebuilt database passed every check but DRC before it
 stopped, with mutants open; its database and GDS are run F6's files, which
 passed DRC. The release run, `signoff run signoff/sic_chip_eco1.toml
---release`, started in the same clone once the ECO's figures were
-recorded.
+--release`, ran in the same clone once the ECO's figures were recorded and
+ended with SIGNOFF FAIL on mutants alone, since at a release an open item
+fails; its other 30 checks passed, the record of figures among them. At a
+release the kit's extra DRC rules are not run; the repeated sign-off run
+ran them.
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -123,6 +126,8 @@ What is open
   configurations, and the release runs fail on it.
 - ECO 1 places no TopMetal1 fill tile back beside its straps, where none
   fits; the density rules pass without them.
+- The release run of release 1.1 fails on mutants, since at a release an
+  open item fails.
 - Release 1.1 rests on a sign-off run repeated by hand after `make
   signoff` lost it to the out-of-memory killer, and release 1.0's
   configuration was not run to its end on the rebuilt files. Two sign-off

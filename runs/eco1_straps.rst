@@ -278,9 +278,25 @@ nets that run under the new straps, by at most 0.14 ps in the Liberty
 tables.
 
 The release run of release 1.1, `signoff run signoff/sic_chip_eco1.toml
---release --out build/signoff/release_eco1`, started in the same clone at
-03:22, once the repeated run had recorded its figures, with only the ECO's
-own checks beside it.
+--release --out build/signoff/release_eco1`, ran in the same clone from
+03:22 to 04:08 (46 minutes), once the repeated run had recorded its
+figures, with only the ECO's own checks beside it. It ended with SIGNOFF
+FAIL on mutants alone, since at a release an open item fails; its other 30
+checks passed, the record of figures among them::
+
+   FAIL  mutants      1 of 2 items passed, 1004 s
+   PASS  drc          3 of 3 items passed, 2696 s
+   PASS  lvs          24 of 24 items passed, 2738 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL sic_chip_eco1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+At a release the kit's extra DRC rules are not run (the command's note:
+"this is a release of over 10,000 cells"); the repeated `make signoff` run
+above ran them. In the same clone, `make handoff` then built release 1.1's
+package in build/handoff (the ECO's GDS and views, the pad list, the board
+timing sheet and the manifest, each file with the commit 13e3a8c and its
+SHA-256) in 10 s, and `make handoff-v1.0` built release 1.0's in 5 s.
 
 What went unchecked
 -------------------

@@ -123,8 +123,9 @@ cause, one for each configuration):
   the first spi_sck edge overwrites before use, and engine-1 reference
   reads turned into writes with every mask bit low); see tb/README.rst,
   Faults out of reach.
-- The release runs of releases 1.0 and 1.1 fail on mutants, since at a
-  release an open item fails.
+- The release runs of releases 1.0 and 1.1 fail on mutants alone, since at
+  a release an open item fails (release 1.1's, run E2: 30 checks passed,
+  the record of figures among them).
 - ECO 1 removes 188 TopMetal1 fill tiles beside its straps and places none
   back, since no tile fits there; the density rules still pass.
 - The frozen check counts VDD and VSS as rerouted nets (2), since the
