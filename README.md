@@ -137,8 +137,9 @@ cause, one for each configuration):
   The repeated ECO run and release 1.0's run, side by side with nothing
   else, then reached the machine's 47 GB as well (48 GB in use at 01:58),
   so the two sign-off runs of `make signoff` do not fit this machine side
-  by side; release 1.1 rests on that hand-repeated run, and one complete
-  `make signoff` on this commit is still to be run.
+  by side; release 1.1 rests on that hand-repeated run. `make signoff` now
+  runs them one after the other, and one complete `make signoff` with that
+  order is still to be run.
 
 ## Using the repository
 
@@ -162,7 +163,7 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the design off.
 | `make eco1-views` | the hand-off views of ECO 1's layout |
 | `make handoff` | release 1.1's hand-off package with its manifest in build/handoff |
 | `make handoff-v1.0` | release 1.0's package in build/handoff_v1.0 |
-| `make signoff` | everything from a clean checkout to both layouts and their views, then both sign-off runs side by side with `--record`, the clock reports and the own checks on both layouts |
+| `make signoff` | everything from a clean checkout to both layouts and their views, then the two sign-off runs one after the other (ECO 1's first) with `--record`, the clock reports and the own checks on both layouts |
 | `make own-checks` | utilization, TopMetal2 spacing, currents, unknown outputs, scan shift and the long-history run |
 | `make own-checks-eco1` | the layout's own checks on ECO 1's layout, and ECO 1's targets against release 1.0 |
 | `make own-long-history` | the bench's vector player over 2,080 pass sets, outside the sign-off bench (about 3 minutes) |
