@@ -8,8 +8,11 @@ to 42% for the left and right pads. ECO 1 adds the missing straps as a
 metal-only change on release 1.0's final database (SHA-256
 07e1b26f089d0d56ef5bd719ca28a52e6475f6d4815ddb1a65e9e8d714ddf532) and GDS,
 which the frozen flow rebuilds bit for bit. Trial E1 ran the new stage on
-that database in a working build; run E2, one `make -j4 signoff` in a clean
-clone of commit 13e3a8c, is the release run of release 1.1.
+that database in a working build. Run E2, one `make -j4 signoff` in a clean
+clone of commit 13e3a8c, built and signed off the ECO but lost both of its
+sign-off runs, which ran side by side, to the machine's memory. Run E3, the
+same command in a clean clone of commit 48ff6c5, which runs the two sign-off
+runs one after the other, is the release run of release 1.1.
 
 Why release 1.0 has no strap on the top and bottom edges
 --------------------------------------------------------
@@ -176,8 +179,8 @@ The own TopMetal2 check on the ECO's GDS found no pair closer than 5 um
 beside a wide line (closest 6.6 um, as in release 1.0), and the four-state
 netlist run on the ECO's netlist passed in 30 s.
 
-Run E2, the release run
------------------------
+Run E2, the first release run
+-----------------------------
 
 Run E2 is `make -j4 signoff` in a clean clone of commit 13e3a8c with no
 build folder, 8 threads for every flow stage, started at 22:26 on
@@ -210,9 +213,9 @@ At that moment only the two sign-off runs ran, and the memory log (free,
 every 20 s) read 48,069 MB in use of 47 GB. Each run takes 12 to 14 GB in
 the command's own process and up to 10 GB more in DRC and LVS, so two of
 this chip's sign-off runs do not fit this machine side by side, with or
-without a third; one run alone peaked at 28 GB. `make signoff` still runs
-them side by side, as the ECO's plan asked, and needs changing before its
-next run. `make signoff` itself therefore ended with exit
+without a third; one run alone peaked at 28 GB. `make signoff` ran
+them side by side, as the ECO's plan asked; commit 48ff6c5 runs them one
+after the other (run E3). `make signoff` itself therefore ended with exit
 status 2 at 02:23, because its ECO run had died; the ECO's own checks
 and the targets self-test were then run by hand in the clone
 (`make own-checks-eco1 eco1-targets-selftest`) once the repeated run had
@@ -297,6 +300,45 @@ above ran them. In the same clone, `make handoff` then built release 1.1's
 package in build/handoff (the ECO's GDS and views, the pad list, the board
 timing sheet and the manifest, each file with the commit 13e3a8c and its
 SHA-256) in 10 s, and `make handoff-v1.0` built release 1.0's in 5 s.
+
+Run E3, the release run
+-----------------------
+
+Run E3 is `make -j4 signoff` in a clean clone of commit 48ff6c5 with no
+build folder, 8 threads for every flow stage, with the locked files beside
+the clone, started at 05:04 on 2026-12-27 with nothing else running on the
+machine. Commit 48ff6c5 changes `make signoff` from run E2's only in the
+order of its sign-off runs (ECO 1's, then release 1.0's, never side by
+side) and in keeping the status of its record check; nothing that builds
+either layout changed. The memory log (free, every 60 s) was kept beside
+the run.
+
+The flow rebuilt release 1.0's final database at 06:52 and its GDS, the
+same files as runs F5, F6 and E2 (SHA-256 07e1b26f... and bdc2d559...).
+The ECO stage gave the same database and GDS as run E2 (SHA-256
+a7569baa... and 7f8dcca1...). ECO 1's sign-off run ran alone from 07:02
+to 09:16, peaking at 32.1 GB in use (07:50, while LVS extracted and DRC
+ran), and gave SIGNOFF OPEN with every check but mutants passed; the
+figures it recorded are the committed sic_chip_eco1 rows of
+runs/signoff.csv, unchanged::
+
+   PASS  frozen       19 of 19 items passed, 497 s
+   PASS  routing      6 of 6 items passed, 919 s
+   OPEN  mutants      1 of 2 items passed, 1285 s
+   PASS  ir           2 of 2 items passed, 1343 s
+   PASS  lvs          24 of 24 items passed, 3084 s
+   PASS  drc          3 of 3 items passed, 8042 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF OPEN sic_chip_eco1 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Its figures equal run E2's: worst setup slack +0.380 ns, worst hold slack
++0.069 ns, power 57.6 mW, static drop 0.217% (2.6 mV), cells_added,
+cells_removed and cells_moved 0, nets_rerouted 2 (VDD and VSS) and
+signal_nets_rerouted 0. Release 1.0's sign-off run started at 09:16, once
+the ECO's had ended.
+
+Release 1.0's sign-off run and the own checks had not ended when this part of
+the record was written; the release run of release 1.1 follows them.
 
 What went unchecked
 -------------------
