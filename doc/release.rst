@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is commit 13e3a8c of this repository, tagged v1.1. It is
+Release 1.1 is commit 48ff6c5 of this repository, tagged v1.1. It is
 release 1.0's layout with one engineering change order, ECO 1, which adds
 straps on the top metals between the core ring and the pads of the top and
 bottom edges, so that each edge's core supply pair feeds its own side of
@@ -28,7 +28,7 @@ is removed and drawn again where it fits; no lower layer changes. No cell,
 pin or signal wire changes, so :doc:`pads` and :doc:`board_timing` hold
 for release 1.1 as written from release 1.0's layout.
 
-The ECO's own targets, from run E2 (eco/eco1_targets.py, which reads both
+The ECO's own targets, from run E2, whose files run E3 rebuilt bit for bit (eco/eco1_targets.py, which reads both
 layouts' currents checks, both sign-off reports and both DEFs):
 
 .. include:: ../runs/eco1_targets.rst
@@ -84,28 +84,27 @@ parasitics change on the 21 signal nets that run under the new straps.
 The release run
 ~~~~~~~~~~~~~~~
 
-Run E2 is the release run: a clean clone of commit 13e3a8c with no build
-folder, in which `make -j4 signoff` ran (8 threads for every flow stage).
-It rebuilt release 1.0's final database and GDS, the same files as runs F5
-and F6, applied ECO 1, wrote the views of both layouts and started both
-sign-off runs side by side. A third sign-off run in another build ran
-beside them, and the machine ran out of memory twice: the kernel stopped
-the ECO's sign-off run after 24 checks and, later, release 1.0's sign-off
-run after every check but DRC had passed (mutants open). The ECO's
-sign-off run was repeated by hand in the same clone with the target's own
-command, and its own checks after it. runs/eco1_straps.rst gives the
-timeline and the tool's lines.
+Run E3 is the release run: a clean clone of commit 48ff6c5 with no build
+folder, in which `make -j4 signoff` ran (8 threads for every flow stage)
+with nothing beside it. It rebuilt release 1.0's final database and GDS,
+the same files as runs F5, F6 and E2, applied ECO 1 (the same files as run
+E2), wrote the views of both layouts and ran the two sign-off runs one
+after the other. ECO 1's gave SIGNOFF OPEN: 29 checks passed, lock, frozen
+and the metal-only goals among them, and mutants stays open. Release 1.0's,
+on the rebuilt files, gave SIGNOFF OPEN with 28 checks passed and mutants
+open, the verdict of run F6 with the lock check added, and recorded the
+same figures as run F6. runs/eco1_straps.rst gives the timeline and the
+tool's lines.
 
-The ECO's sign-off run gave SIGNOFF OPEN: 29 checks passed, lock, frozen
-and the metal-only goals among them, and mutants stays open. Release 1.0's
-sign-off run on the rebuilt database passed every check but DRC before it
-stopped, with mutants open; its database and GDS are run F6's files, which
-passed DRC. The release run, `signoff run signoff/sic_chip_eco1.toml
---release`, ran in the same clone once the ECO's figures were recorded and
-ended with SIGNOFF FAIL on mutants alone, since at a release an open item
-fails; its other 30 checks passed, the record of figures among them. At a
-release the kit's extra DRC rules are not run; the repeated sign-off run
-ran them.
+Run E2, an earlier `make signoff` of commit 13e3a8c that ran the two
+sign-off runs side by side, lost both to the machine's memory; its ECO run
+was repeated by hand. In that clone the release run, `signoff run
+signoff/sic_chip_eco1.toml --release`, ended with SIGNOFF FAIL on mutants
+alone, since at a release an open item fails; its other 30 checks passed,
+the record of figures among them. It judged the same database, GDS,
+configuration, lock and recorded figures as run E3; it was not repeated in
+run E3's clone for lack of session time. At a release the kit's extra DRC
+rules are not run; both sign-off runs of run E3 ran them.
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -128,13 +127,9 @@ What is open
   fits; the density rules pass without them.
 - The release run of release 1.1 fails on mutants, since at a release an
   open item fails.
-- Release 1.1 rests on a sign-off run repeated by hand after `make
-  signoff` lost it to the out-of-memory killer, and release 1.0's
-  configuration was not run to its end on the rebuilt files. Two sign-off
-  runs of this chip do not fit this machine side by side, so one complete
-  `make signoff` of the release commit, with its sign-off runs one after
-  the other, is still to be run.
-
+- The release run of release 1.1 was not repeated in run E3's clone;
+  run E2's, on the same files, stands. The own checks inside run E3's
+  `make signoff` had not ended when this page was written.
 
 Release 1.0
 -----------

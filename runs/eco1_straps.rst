@@ -337,8 +337,27 @@ cells_removed and cells_moved 0, nets_rerouted 2 (VDD and VSS) and
 signal_nets_rerouted 0. Release 1.0's sign-off run started at 09:16, once
 the ECO's had ended.
 
-Release 1.0's sign-off run and the own checks had not ended when this part of
-the record was written; the release run of release 1.1 follows them.
+Release 1.0's sign-off run on the rebuilt files ended at 11:34 with SIGNOFF
+OPEN, 28 checks passed (lock among them) and mutants open, the verdict of
+run F6 with the lock check added; the figures it recorded are the committed
+sic_chip rows of runs/signoff.csv (run F6's), unchanged::
+
+   OPEN  mutants      1 of 2 items passed, 1154 s
+   PASS  ir           2 of 2 items passed, 1269 s
+   PASS  lvs          24 of 24 items passed, 2950 s
+   PASS  drc          3 of 3 items passed, 8250 s
+   SIGNOFF OPEN sic_chip (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The clock reports and the own checks of both layouts then ran inside
+`make signoff`; they had not ended when this record was written, so their
+result in run E3 is not stated here (run E2's by-hand pass of the same
+checks on the same files is above). The release run of release 1.1,
+`signoff run signoff/sic_chip_eco1.toml --release`, was not repeated in
+run E3's clone: the two sign-off runs one after the other took until
+11:34, and a release run takes about 46 minutes more than the session
+had left. Run E2's release run (SIGNOFF FAIL on mutants alone, 30 passed,
+record 18 of 18) judged the same database, GDS, configuration, lock and
+recorded figures.
 
 What went unchecked
 -------------------

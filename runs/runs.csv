@@ -34,3 +34,5 @@ F6,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,closing_run
 E1,eco1 trial,not read,not read,not read,not read,0,BEOL clips as release 1.0,1190177,51.7,eco1_straps.rst
 E2,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,eco1_straps.rst
 E2,eco1 sign-off,0.380,0.000,0.199,0.069,0,0 DRC markers,1190177,51.7,eco1_straps.rst
+E3,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,eco1_straps.rst
+E3,eco1 sign-off,0.380,0.000,0.199,0.069,0,0 DRC markers,1190177,51.7,eco1_straps.rst

@@ -11,38 +11,38 @@ The user guide and specification are in [doc/](doc/index.rst).
 <img src="runs/route.png" width="320" alt="routed chip: pad ring, four SRAM rows, engine channels and spine">
 
 The design is not signed off: one sign-off item stays open. The current
-release is 1.1, commit 13e3a8c (tag v1.1): release 1.0's layout with one
+release is 1.1, commit 48ff6c5 (tag v1.1): release 1.0's layout with one
 engineering change order, ECO 1, which adds straps on the top metals
 between the core ring and the 35 pads of the top and bottom edges, so that
-each edge's core supply pair feeds its own side of the core. Run E2 built
+each edge's core supply pair feeds its own side of the core. Run E3 built
 it with one command, `make -j4 signoff` (8 threads a stage), in a clean
 clone with no build folder. The command rebuilt release 1.0's final
-database bit for bit (SHA-256 07e1b26f..., as runs F5 and F6), applied the
-ECO, and ran both sign-off configurations side by side:
-signoff/sic_chip.toml on release 1.0's layout and signoff/sic_chip_eco1.toml
-on the ECO's. ECO 1's sign-off run gave SIGNOFF OPEN: every check
-passed but mutants, which stays open in signoff/pending (23 of 30 caught,
-bar 26), with lock, frozen and the metal-only goals among the 29 passed.
-The machine ran out of memory during the run, with a third sign-off run
-beside it, so the ECO's sign-off run was repeated by hand in the same
-clone. Release 1.0's sign-off run was stopped too, after every check but
-DRC had passed; its database and GDS are the same files as run F6's, which
-passed DRC. The own checks pass on both layouts; release 1.0's currents
-check, whose sign-off report was never written, stands on run F6's, from
-the same files (runs/eco1_straps.rst, doc/release.rst).
+database and GDS bit for bit (SHA-256 07e1b26f..., as runs F5, F6 and E2),
+applied the ECO (the same files as run E2), and ran the two sign-off
+configurations one after the other: signoff/sic_chip_eco1.toml on the
+ECO's layout, then signoff/sic_chip.toml on release 1.0's. ECO 1's run
+gave SIGNOFF OPEN: every check passed but mutants, which stays open in
+signoff/pending (23 of 30 caught, bar 26), with lock, frozen and the
+metal-only goals among the 29 passed. Release 1.0's gave SIGNOFF OPEN with
+28 passed and the same recorded figures as run F6. The own checks inside
+run E3 had not ended when this page was written; run E2's pass of them on
+the same files stands (runs/eco1_straps.rst, doc/release.rst). The
+release run of release 1.1 is run E2's, on the same files; it was not
+repeated in run E3's clone.
 
 Release 1.0 is commit e2f9920 (tag v1.0), built and released by run F5
 (runs/release_run.rst); run F6 rebuilt the same database on commit 9354208,
 which added the long-history run (runs/closing_run.rst). The RTL was frozen
 at commit 33f4236, with one later change to three packed-array selects in
-the tap engine, proved equivalent. The figures below come from run E2 at
-commit 13e3a8c (the sic_chip_eco1 rows of runs/signoff.csv, recorded by the
-ECO's sign-off run; the sic_chip rows are run F6's).
+the tap engine, proved equivalent. The figures below come from run E3 at
+commit 48ff6c5 (the sic_chip_eco1 rows of runs/signoff.csv, recorded by
+the ECO's sign-off run and equal to run E2's; the sic_chip rows are run
+F6's, recorded again unchanged by run E3).
 
 ## Targets and results
 
-Figures are of release 1.1 (ECO 1's layout) from run E2 unless the row says
-otherwise. Where a row gives release 1.0's figure too, it is run F6's.
+Figures are of release 1.1 (ECO 1's layout) from run E3, or from run E2 on
+the same files where the row says so. Where a row gives release 1.0's figure too, it is run F6's.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -61,18 +61,18 @@ otherwise. Where a row gives release 1.0's figure too, it is run F6's.
 | nets across an SRAM row not started by a register | none planned | 56 at placement (365 in run B4, 36 in run C3) | placement report |
 | power, func workload | reported, no limit | 57.6 mW | sign-off power |
 | static IR drop | at most 3% | 0.22% (VDD), 0.21% (VSS); release 1.0 0.39%, 0.33% | sign-off ir |
-| grid current density | technology LEF limits | worst 49.5% of the Metal3 limit (release 1.0 79.2%) | own-currents |
-| supply pad current | technology LEF limits on the pad's rails, strap and ring | worst 21.7% (13.7 mA on the top core supply pad, Metal4 rail); release 1.0 32.1% | own-currents |
-| share of each net's current on each core supply pad (ECO 1) | 12.5% to 37.5% | 20.9% to 28.6% (release 1.0 9.0% to 42.2%) | eco1-targets |
-| metal-only change (ECO 1) | no cell added, removed or moved, no signal net rerouted | 0, 0, 0, 0 (the frozen check also counts VDD and VSS, which carry the straps) | sign-off frozen, eco1-targets |
-| scan shift through every chain, final netlist | all-ones and alternating patterns | passes | own-scan-shift |
-| unknown outputs after reset, RTL, elaborated RTL and netlist | none | none | own-xcheck-rtl, -elaborated, -netlist |
+| grid current density | technology LEF limits | worst 49.5% of the Metal3 limit (release 1.0 79.2%) | own-currents (run E2) |
+| supply pad current | technology LEF limits on the pad's rails, strap and ring | worst 21.7% (13.7 mA on the top core supply pad, Metal4 rail); release 1.0 32.1% | own-currents (run E2) |
+| share of each net's current on each core supply pad (ECO 1) | 12.5% to 37.5% | 20.9% to 28.6% (release 1.0 9.0% to 42.2%) | eco1-targets (run E2) |
+| metal-only change (ECO 1) | no cell added, removed or moved, no signal net rerouted | 0, 0, 0, 0 (the frozen check also counts VDD and VSS, which carry the straps) | sign-off frozen, eco1-targets (run E2) |
+| scan shift through every chain, final netlist | all-ones and alternating patterns | passes | own-scan-shift (run E2) |
+| unknown outputs after reset, RTL, elaborated RTL and netlist | none | none | own-xcheck-rtl, -elaborated, -netlist (run E2) |
 | signal routing and ports | Metal1 to Metal5 | passes, every port on its pad pin's Metal5 | sign-off routing |
 | router markers, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
 | DRC, kit deck | no marker | passes | sign-off drc |
-| TopMetal2 spacing beside lines over 5 um (TM2.bR) | at least 5 um | closest 6.6 um | own-tm2-spacing |
+| TopMetal2 spacing beside lines over 5 um (TM2.bR) | at least 5 um | closest 6.6 um | own-tm2-spacing (run E2) |
 | LVS | every pin and port on its net | passes, 24 of 24 | sign-off lvs |
-| core utilization | 52% at RTL freeze | 51.7% | own-utilization |
+| core utilization | 52% at RTL freeze | 51.7% | own-utilization (run E2) |
 | cells, logic without buffers and ties | about 32,000 planned, 64,000 ceiling | 52,066 (92,232 at four engines), no synthesis buffer | synthesis, runs/cell_count.rst |
 | coverage, lines and branches | at least 90% | passes (99.2% and 98.8%) | sign-off coverage |
 | mutants over all modules | at least 26 of 30 | 23 of 30 (the long-history run, outside the bench, fails on the other 4 that need engine 1's history, by hand) | sign-off mutants, runs/mutants_long_history.rst |
@@ -90,13 +90,13 @@ incremental post-route ECO in three passes that sizes drivers on the
 extraction, an own fill, ECO 1 (the straps to the top and bottom pads, a
 metal-only stage on release 1.0's database with a sign-off configuration
 of its own), the hand-off package (`make handoff`), the board timing sheet
-and the pad list written from the final layout. On run E2 every sign-off
+and the pad list written from the final layout. On run E3 every sign-off
 check of ECO 1's configuration passes but mutants: lock, design, size,
 bench, coverage, gatesim, structure, crossings, equiv, rtl, frozen,
 placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions and
 goals. Release 1.0's configuration passed the same checks but frozen (not
-configured) and drc (stopped) in run E2, and all of them in run F6 on the
+configured) in run E3, as in run F6 on the
 same files. Of the project's own checks, utilization, TopMetal2
 spacing, grid and pad currents, the scan shift and the four-state netlist
 run pass on both layouts, the four-state runs on the RTL and the elaborated
@@ -131,15 +131,14 @@ cause, one for each configuration):
 - The frozen check counts VDD and VSS as rerouted nets (2), since the
   straps are their wires; ECO 1's goal bounds the other nets, 0 of 73,585
   signal nets changed (eco1-targets compares every net of the two DEFs).
-- Run E2's `make signoff` ended with exit status 2: its two sign-off runs
-  were stopped by the machine's out-of-memory killer (a third run beside
-  them took 14 GB), and the ECO's was repeated by hand in the same clone.
-  The repeated ECO run and release 1.0's run, side by side with nothing
-  else, then reached the machine's 47 GB as well (48 GB in use at 01:58),
-  so the two sign-off runs of `make signoff` do not fit this machine side
-  by side; release 1.1 rests on that hand-repeated run. `make signoff` now
-  runs them one after the other, and one complete `make signoff` with that
-  order is still to be run.
+- Run E2's `make signoff` ran its two sign-off runs side by side and lost
+  both to the machine's out-of-memory killer (48 GB in use of 47 GB).
+  Commit 48ff6c5 runs them one after the other; run E3 ran it in a clean
+  clone and both sign-off runs ended (ECO 1's peaked at 32.1 GB). The own
+  checks at the end of run E3's `make signoff` and its exit status had not
+  been read when this page was written, and the release run was not
+  repeated in run E3's clone; run E2's by-hand own checks and release run,
+  on the same files, stand.
 
 ## Using the repository
 
