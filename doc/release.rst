@@ -128,8 +128,9 @@ What is open
 - The release run of release 1.1 fails on mutants, since at a release an
   open item fails.
 - The release run of release 1.1 was not repeated in run E3's clone;
-  run E2's, on the same files, stands. The own checks inside run E3's
-  `make signoff` had not ended when this page was written.
+  run E2's, on the same files, stands. Of the own checks inside run E3's
+  `make signoff`, the ECO's after utilization and TopMetal2 spacing had
+  not ended when this page was written.
 
 Release 1.0
 -----------

@@ -348,10 +348,16 @@ sic_chip rows of runs/signoff.csv (run F6's), unchanged::
    PASS  drc          3 of 3 items passed, 8250 s
    SIGNOFF OPEN sic_chip (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
-The clock reports and the own checks of both layouts then ran inside
-`make signoff`; they had not ended when this record was written, so their
-result in run E3 is not stated here (run E2's by-hand pass of the same
-checks on the same files is above). The release run of release 1.1,
+The clock reports of both modes then passed (func 3.079 ns insertion,
+0.328 ns skew; shift 3.230 ns, 0.556 ns) with their self-test, and release
+1.0's own checks gave ``own-checks: 8 passed, 0 failed`` (currents with
+worst pad junction 32.1%, utilization 51.70%, TopMetal2 spacing, the three
+four-state runs, the scan shift and the long-history run, 2,080 frames
+bit-exact in 159.4 s). Of the ECO's own checks, utilization (51.70%) and
+TopMetal2 spacing had passed when this record was written at 11:57; the
+rest of them, the targets self-test and the command's exit status had not
+been read (run E2's by-hand pass of the same checks on the same files is
+above). The release run of release 1.1,
 `signoff run signoff/sic_chip_eco1.toml --release`, was not repeated in
 run E3's clone: the two sign-off runs one after the other took until
 11:34, and a release run takes about 46 minutes more than the session

@@ -24,9 +24,11 @@ ECO's layout, then signoff/sic_chip.toml on release 1.0's. ECO 1's run
 gave SIGNOFF OPEN: every check passed but mutants, which stays open in
 signoff/pending (23 of 30 caught, bar 26), with lock, frozen and the
 metal-only goals among the 29 passed. Release 1.0's gave SIGNOFF OPEN with
-28 passed and the same recorded figures as run F6. The own checks inside
-run E3 had not ended when this page was written; run E2's pass of them on
-the same files stands (runs/eco1_straps.rst, doc/release.rst). The
+28 passed and the same recorded figures as run F6. In run E3 the clock
+reports and release 1.0's eight own checks passed; of the ECO's own
+checks, utilization and TopMetal2 spacing had passed and the rest had not
+ended when this page was written, so run E2's pass of them on the same
+files stands (runs/eco1_straps.rst, doc/release.rst). The
 release run of release 1.1 is run E2's, on the same files; it was not
 repeated in run E3's clone.
 
@@ -134,9 +136,9 @@ cause, one for each configuration):
 - Run E2's `make signoff` ran its two sign-off runs side by side and lost
   both to the machine's out-of-memory killer (48 GB in use of 47 GB).
   Commit 48ff6c5 runs them one after the other; run E3 ran it in a clean
-  clone and both sign-off runs ended (ECO 1's peaked at 32.1 GB). The own
-  checks at the end of run E3's `make signoff` and its exit status had not
-  been read when this page was written, and the release run was not
+  clone and both sign-off runs ended (ECO 1's peaked at 32.1 GB). The
+  ECO's last own checks in run E3's `make signoff` and its exit status had
+  not been read when this page was written, and the release run was not
   repeated in run E3's clone; run E2's by-hand own checks and release run,
   on the same files, stand.
 
