@@ -93,18 +93,32 @@ after the other. ECO 1's gave SIGNOFF OPEN: 29 checks passed, lock, frozen
 and the metal-only goals among them, and mutants stays open. Release 1.0's,
 on the rebuilt files, gave SIGNOFF OPEN with 28 checks passed and mutants
 open, the verdict of run F6 with the lock check added, and recorded the
-same figures as run F6. runs/eco1_straps.rst gives the timeline and the
-tool's lines.
+same figures as run F6. The clock reports of both modes and release 1.0's
+eight own checks passed. The session that had started the run then ended,
+and the run stopped with it in the ECO's scan-shift check, so `make
+signoff` gave no exit status. The last two targets of its recipe, `make
+own-checks-eco1` and `make eco1-targets-selftest`, then ran in the same
+clone on the same build folder and passed: the ECO's six own checks
+(utilization, TopMetal2 spacing, currents, scan shift, the four-state
+netlist run and ECO 1's targets, with the same table as before) and the
+targets' self-test. Every target of `make signoff` has so run and passed in
+run E3's clone, though not in one uninterrupted command; the whole
+command takes about 7 hours on this machine. runs/eco1_straps.rst gives
+the timeline and the tool's lines.
+
+In the same clone, once both sign-off runs had recorded their figures,
+the release run, `signoff run signoff/sic_chip_eco1.toml --release`,
+ended with SIGNOFF FAIL on mutants alone, since at a release an open item
+fails; its other 30 checks passed, the record of figures among them. At a
+release the kit's extra DRC rules are not run; both sign-off runs of run
+E3 ran them. `make handoff` then built release 1.1's package and `make
+handoff-v1.0` release 1.0's, each file with the commit 48ff6c5 and its
+SHA-256 in the manifest.
 
 Run E2, an earlier `make signoff` of commit 13e3a8c that ran the two
 sign-off runs side by side, lost both to the machine's memory; its ECO run
-was repeated by hand. In that clone the release run, `signoff run
-signoff/sic_chip_eco1.toml --release`, ended with SIGNOFF FAIL on mutants
-alone, since at a release an open item fails; its other 30 checks passed,
-the record of figures among them. It judged the same database, GDS,
-configuration, lock and recorded figures as run E3; it was not repeated in
-run E3's clone for lack of session time. At a release the kit's extra DRC
-rules are not run; both sign-off runs of run E3 ran them.
+was repeated by hand, and its release run on the same files gave the same
+verdict as run E3's.
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -127,10 +141,11 @@ What is open
   fits; the density rules pass without them.
 - The release run of release 1.1 fails on mutants, since at a release an
   open item fails.
-- The release run of release 1.1 was not repeated in run E3's clone;
-  run E2's, on the same files, stands. Of the own checks inside run E3's
-  `make signoff`, the ECO's after utilization and TopMetal2 spacing had
-  not ended when this page was written.
+- Run E3's `make signoff` stopped with the session that had started it,
+  in its last own checks; those and the targets' self-test then ran by
+  hand in the same clone and passed. The command takes about 7 hours with
+  its two sign-off runs one after the other, which side by side exceed
+  the machine's memory.
 
 Release 1.0
 -----------

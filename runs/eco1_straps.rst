@@ -353,17 +353,66 @@ The clock reports of both modes then passed (func 3.079 ns insertion,
 1.0's own checks gave ``own-checks: 8 passed, 0 failed`` (currents with
 worst pad junction 32.1%, utilization 51.70%, TopMetal2 spacing, the three
 four-state runs, the scan shift and the long-history run, 2,080 frames
-bit-exact in 159.4 s). Of the ECO's own checks, utilization (51.70%) and
-TopMetal2 spacing had passed when this record was written at 11:57; the
-rest of them, the targets self-test and the command's exit status had not
-been read (run E2's by-hand pass of the same checks on the same files is
-above). The release run of release 1.1,
-`signoff run signoff/sic_chip_eco1.toml --release`, was not repeated in
-run E3's clone: the two sign-off runs one after the other took until
-11:34, and a release run takes about 46 minutes more than the session
-had left. Run E2's release run (SIGNOFF FAIL on mutants alone, 30 passed,
-record 18 of 18) judged the same database, GDS, configuration, lock and
-recorded figures.
+bit-exact in 159.4 s). At 11:56, in the ECO's scan-shift check, the session that had started
+the run ended and the run stopped with it: `make signoff` did not reach
+its end and gave no exit status. Utilization (51.70%), TopMetal2 spacing
+and currents of the ECO's own checks had passed by then.
+
+The rest of the command's recipe then ran in the same clone, on the same
+build folder, from 12:22 on 2026-12-27, as the two make targets that
+`make signoff` names last: `make own-checks-eco1` and `make
+eco1-targets-selftest` (12:22 to 12:37, both exit 0). The ECO's own checks
+gave ``own-checks: 6 passed, 0 failed``: utilization 51.70%, TopMetal2
+spacing (closest 6.6 um, no pair under 5 um), currents (worst grid
+segment 49.5% of the Metal3 limit, worst pad junction 21.7% at
+pad_vdd_top, Metal4 rail), the scan shift of all four chains, the
+four-state netlist run and ECO 1's targets, whose table is
+runs/eco1_targets.rst again, byte for byte::
+
+   ECO 1 targets: pad_current_pct 32.1 before, 21.7 after
+   ECO 1 targets: grid_current_pct 79.2 before, 49.5 after
+   ECO 1 targets: static drop VDD 0.385% before, 0.217% after
+   ECO 1 targets: static drop VSS 0.332% before, 0.211% after
+   ECO 1 targets: NETS: 73585 nets, 0 changed: none
+   ECO 1 targets: SPECIALNETS: 52 nets, 2 changed: VDD, VSS
+   ECO 1 targets: PASS, every supply pad carries 12.5% to 37.5% of its net, no current ratio rose, and only VDD and VSS changed
+   own-checks: 6 passed, 0 failed
+   ECO 1 targets: MISS pad_vdd_bottom carries 9.5% of VDD, outside 12.5% to 37.5%
+   Selftest: PASS, the check failed on its bad input
+
+The release run of release 1.1, `signoff run
+signoff/sic_chip_eco1.toml --release --out build/signoff/release_eco1`,
+ran in the same clone from 12:23 to 13:13 (50 minutes), beside those own
+checks (under 2 GB between them) and after both sign-off runs of
+`make signoff` had recorded their figures. It gave run E2's verdict:
+SIGNOFF FAIL on mutants alone, since at a release an open item fails, and
+its other 30 checks passed, the record of figures among them (the clone's
+runs/signoff.csv stayed as committed)::
+
+   PASS  frozen       19 of 19 items passed, 458 s
+   FAIL  mutants      1 of 2 items passed, 938 s
+   PASS  ir           2 of 2 items passed, 1262 s
+   PASS  drc          3 of 3 items passed, 2919 s
+   PASS  lvs          24 of 24 items passed, 2958 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL sic_chip_eco1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Its peak memory was 24.7 GB. Then `make handoff` built release 1.1's
+package in build/handoff in 10 s (14 files and manifest.csv, each file with
+the commit 48ff6c5 and its SHA-256; the GDS is the ECO's, 7f8dcca1...), and
+`make handoff-v1.0` built release 1.0's in build/handoff_v1.0 in 5 s (its
+GDS bdc2d559...).
+
+So every target of `make signoff` ran in run E3's clone and passed, but
+not in one uninterrupted command: the ECO's scan shift, four-state
+netlist run and targets, and the targets' self-test ran by hand once the
+session that started the run had ended. The whole command, with its two
+sign-off runs one after the other, takes about 7 hours on this machine
+(1 h 48 min to release 1.0's GDS, 10 minutes for the ECO and the views,
+2 h 14 min and 2 h 18 min for the two sign-off runs, about 40 minutes for
+the clock reports and the own checks), most of it in the kit's DRC with
+its extra rules (8,042 s and 8,250 s).
 
 What went unchecked
 -------------------

@@ -25,12 +25,14 @@ gave SIGNOFF OPEN: every check passed but mutants, which stays open in
 signoff/pending (23 of 30 caught, bar 26), with lock, frozen and the
 metal-only goals among the 29 passed. Release 1.0's gave SIGNOFF OPEN with
 28 passed and the same recorded figures as run F6. In run E3 the clock
-reports and release 1.0's eight own checks passed; of the ECO's own
-checks, utilization and TopMetal2 spacing had passed and the rest had not
-ended when this page was written, so run E2's pass of them on the same
-files stands (runs/eco1_straps.rst, doc/release.rst). The
-release run of release 1.1 is run E2's, on the same files; it was not
-repeated in run E3's clone.
+reports and release 1.0's eight own checks passed; the run then stopped
+with the session that had started it, in the ECO's own checks, so the
+last two targets of the command (`make own-checks-eco1`, six passed, and
+`make eco1-targets-selftest`) ran by hand in the same clone and passed. In
+that clone the release run, `signoff run signoff/sic_chip_eco1.toml
+--release`, gave SIGNOFF FAIL on mutants alone (30 passed, the record of
+figures among them), and `make handoff` and `make handoff-v1.0` built both
+packages (runs/eco1_straps.rst, doc/release.rst).
 
 Release 1.0 is commit e2f9920 (tag v1.0), built and released by run F5
 (runs/release_run.rst); run F6 rebuilt the same database on commit 9354208,
@@ -43,15 +45,14 @@ F6's, recorded again unchanged by run E3).
 
 ## Targets and results
 
-Figures are of release 1.1 (ECO 1's layout) from run E3, or from run E2 on
-the same files where the row says so. Where a row gives release 1.0's figure too, it is run F6's.
+Figures are of release 1.1 (ECO 1's layout) from run E3. Where a row gives release 1.0's figure too, it is run F6's.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | tap updates per sample period | at least 16,384 | 16,384 | bench `workload` |
 | latency, last received byte to first output byte | at most 8 sclk cycles | 3 | bench, every traffic run |
 | output bit-exact to the reference model | every frame | 8 of 8 cases | bench |
-| the same over 2,080 sample periods, so that samples reach the second engine's half of the history | every frame | 2,080 of 2,080 frames, 109 s of simulation (RTL only, run E2) | own-long-history, outside the sign-off bench |
+| the same over 2,080 sample periods, so that samples reach the second engine's half of the history | every frame | 2,080 of 2,080 frames in 159 s (RTL only) | own-long-history, outside the sign-off bench |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 | sign-off gatesim |
 | final netlist against the RTL | every register | passes (49 of 25,827 points on random cycles) | sign-off rtl |
 | setup and hold slack, routed, extracted, every mode and corner | at least 0 | met: worst setup +0.380 ns, worst hold +0.069 ns over both modes and every corner (as release 1.0) | sign-off slack |
@@ -63,18 +64,18 @@ the same files where the row says so. Where a row gives release 1.0's figure too
 | nets across an SRAM row not started by a register | none planned | 56 at placement (365 in run B4, 36 in run C3) | placement report |
 | power, func workload | reported, no limit | 57.6 mW | sign-off power |
 | static IR drop | at most 3% | 0.22% (VDD), 0.21% (VSS); release 1.0 0.39%, 0.33% | sign-off ir |
-| grid current density | technology LEF limits | worst 49.5% of the Metal3 limit (release 1.0 79.2%) | own-currents (run E2) |
-| supply pad current | technology LEF limits on the pad's rails, strap and ring | worst 21.7% (13.7 mA on the top core supply pad, Metal4 rail); release 1.0 32.1% | own-currents (run E2) |
-| share of each net's current on each core supply pad (ECO 1) | 12.5% to 37.5% | 20.9% to 28.6% (release 1.0 9.0% to 42.2%) | eco1-targets (run E2) |
-| metal-only change (ECO 1) | no cell added, removed or moved, no signal net rerouted | 0, 0, 0, 0 (the frozen check also counts VDD and VSS, which carry the straps) | sign-off frozen, eco1-targets (run E2) |
-| scan shift through every chain, final netlist | all-ones and alternating patterns | passes | own-scan-shift (run E2) |
-| unknown outputs after reset, RTL, elaborated RTL and netlist | none | none | own-xcheck-rtl, -elaborated, -netlist (run E2) |
+| grid current density | technology LEF limits | worst 49.5% of the Metal3 limit (release 1.0 79.2%) | own-currents |
+| supply pad current | technology LEF limits on the pad's rails, strap and ring | worst 21.7% (13.7 mA on the top core supply pad, Metal4 rail); release 1.0 32.1% | own-currents |
+| share of each net's current on each core supply pad (ECO 1) | 12.5% to 37.5% | 20.9% to 28.6% (release 1.0 9.0% to 42.2%) | eco1-targets |
+| metal-only change (ECO 1) | no cell added, removed or moved, no signal net rerouted | 0, 0, 0, 0 (the frozen check also counts VDD and VSS, which carry the straps) | sign-off frozen, eco1-targets |
+| scan shift through every chain, final netlist | all-ones and alternating patterns | passes | own-scan-shift |
+| unknown outputs after reset, RTL, elaborated RTL and netlist | none | none | own-xcheck-rtl, -elaborated, -netlist |
 | signal routing and ports | Metal1 to Metal5 | passes, every port on its pad pin's Metal5 | sign-off routing |
 | router markers, antenna nets | 0 | 0, 0 | sign-off routing, antenna |
 | DRC, kit deck | no marker | passes | sign-off drc |
-| TopMetal2 spacing beside lines over 5 um (TM2.bR) | at least 5 um | closest 6.6 um | own-tm2-spacing (run E2) |
+| TopMetal2 spacing beside lines over 5 um (TM2.bR) | at least 5 um | closest 6.6 um | own-tm2-spacing |
 | LVS | every pin and port on its net | passes, 24 of 24 | sign-off lvs |
-| core utilization | 52% at RTL freeze | 51.7% | own-utilization (run E2) |
+| core utilization | 52% at RTL freeze | 51.7% | own-utilization |
 | cells, logic without buffers and ties | about 32,000 planned, 64,000 ceiling | 52,066 (92,232 at four engines), no synthesis buffer | synthesis, runs/cell_count.rst |
 | coverage, lines and branches | at least 90% | passes (99.2% and 98.8%) | sign-off coverage |
 | mutants over all modules | at least 26 of 30 | 23 of 30 (the long-history run, outside the bench, fails on the other 4 that need engine 1's history, by hand) | sign-off mutants, runs/mutants_long_history.rst |
@@ -126,21 +127,20 @@ cause, one for each configuration):
   reads turned into writes with every mask bit low); see tb/README.rst,
   Faults out of reach.
 - The release runs of releases 1.0 and 1.1 fail on mutants alone, since at
-  a release an open item fails (release 1.1's, run E2: 30 checks passed,
+  a release an open item fails (release 1.1's, run E3: 30 checks passed,
   the record of figures among them).
 - ECO 1 removes 188 TopMetal1 fill tiles beside its straps and places none
   back, since no tile fits there; the density rules still pass.
 - The frozen check counts VDD and VSS as rerouted nets (2), since the
   straps are their wires; ECO 1's goal bounds the other nets, 0 of 73,585
   signal nets changed (eco1-targets compares every net of the two DEFs).
-- Run E2's `make signoff` ran its two sign-off runs side by side and lost
-  both to the machine's out-of-memory killer (48 GB in use of 47 GB).
-  Commit 48ff6c5 runs them one after the other; run E3 ran it in a clean
-  clone and both sign-off runs ended (ECO 1's peaked at 32.1 GB). The
-  ECO's last own checks in run E3's `make signoff` and its exit status had
-  not been read when this page was written, and the release run was not
-  repeated in run E3's clone; run E2's by-hand own checks and release run,
-  on the same files, stand.
+- `make signoff` runs its two sign-off runs one after the other, since side
+  by side they exceeded the machine's memory in run E2 (48 GB in use of
+  47 GB; ECO 1's alone peaks at 32.1 GB). The whole command so takes about
+  7 hours, most of it in the kit's DRC with its extra rules (over 8,000 s
+  in each run). Run E3's stopped with the session that had started it, in
+  the ECO's own checks, and gave no exit status; its last two targets
+  then ran by hand in the same clone and passed.
 
 ## Using the repository
 
