@@ -23,10 +23,11 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-# Bench, coverage and mutants as CI runs them
+# Bench, coverage and mutants as CI runs them, with the long-history case as
+# the configuration's extra bench in coverage and mutants
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Landing checks
-ci: model ci-function eco1-validate own-long-history own-long-history-selftest ci-flow ci-flow-selftest flow-early \
+ci: model ci-function eco1-validate ci-flow ci-flow-selftest flow-early \
 	check-floorplan check-floorplan-selftest

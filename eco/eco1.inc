@@ -78,19 +78,19 @@ $(ECO1_VIEW_DIR)/sic_chip_%.sdc: $(ECO1_STAMPS)/views_sdc_%.stamp
 $(ECO1_PICTURE): $(ECO1_STAMPS)/picture.stamp
 	$(PYTHON_EXE) eco/eco1_picture.py $(FLOW_OUT)/final.gds $(ECO1_OUT)/final.gds $@
 
-# Own checks on the ECO's layout
-# The RTL runs and the long-history run do not depend on the layout, so
-# release 1.0's run of them stands for both.
+# Own checks on the ECO's layout, with the four-state runs on the RTL and
+# the elaborated RTL, which do not depend on the layout
 ECO1_OWN = OWN=$(ECO1_OWN_DIR) OWN_ODB=$(ECO1_OUT)/final.odb OWN_FINAL_ODB=$(ECO1_OUT)/final.odb \
 	OWN_GDS=$(ECO1_OUT)/final.gds OWN_SCAN_DB=$(ECO1_OUT)/final.odb OWN_NETLIST=$(ECO1_OUT)/final.v \
 	OWN_SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
 own-checks-eco1: $(ECO1_OUT)/final.gds $(ECO1_OUT)/final.v
 	$(MAKE) --no-print-directory own-checks $(ECO1_OWN) \
-		OWN_CHECK_LIST="own-utilization own-tm2-spacing own-currents own-scan-shift own-xcheck-netlist eco1-targets"
+		OWN_CHECK_LIST="own-utilization own-tm2-spacing own-currents own-scan-shift own-xcheck-rtl \
+		own-xcheck-elaborated own-xcheck-netlist eco1-targets"
 
-# Targets of the ECO against release 1.0, from both sign-off runs and both
-# currents checks
-ECO1_TARGET_INPUTS = ECO_BEFORE_CURRENTS=build/own_checks/currents.log ECO_BEFORE_REPORT=build/signoff/sic_chip/report.json \
+# Targets of the ECO against release 1.0, from ECO 1's sign-off run, release
+# 1.0's run of the power and ir checks, and both currents checks
+ECO1_TARGET_INPUTS = ECO_BEFORE_CURRENTS=build/own_checks/currents.log ECO_BEFORE_REPORT=$(SIGNOFF_V10_DROP)/report.json \
 	ECO_BEFORE_DEF=$(FLOW_OUT)/final.def ECO_AFTER_DEF=$(ECO1_OUT)/final.def
 eco1-targets:
 	@mkdir -p $(ECO1_OWN_DIR)

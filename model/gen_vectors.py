@@ -611,15 +611,16 @@ def case_resets():
     return stim
 
 
-# Long case, outside the sign-off bench
+# Long case, the sign-off's extra bench
 #
 # A reference sample reaches engine 1's half of the history (taps 2,048 to
 # 4,095) only 2,048 pass sets after it is written, since every history sample
 # is zero after a CLK-domain reset. This case sends frames at the least safe
 # spacing, so that 2,080 pass sets run in about 179 ms of chip time, and
 # large errors at the largest step, so that the coefficient updates of engine 1 are nonzero from
-# the 2,050th pass set on. It is not one of the sign-off bench's runs, whose
-# twelve runs together must stay within 40 s.
+# the 2,050th pass set on. It is not one of the sign-off bench's twelve runs,
+# which together must stay within 40 s: the sign-off configurations run it as
+# an extra bench of the same top (tb/README.rst, Long-history run).
 LONG_FRAMES = 2080
 LONG_SPACING = 2200
 ENGINE_TAPS = model.TAPS // 2
@@ -764,9 +765,9 @@ def summary(name, stim, chip, outputs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("cases", nargs="*", default=list(CASES),
-                        help="cases to write (default: every case of the sign-off bench; "
-                             "long_history only when named)")
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(LONG_CASES),
+                        help="cases to write (default: every case of the sign-off bench "
+                             "and of its extra bench)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for name in args.cases:

@@ -471,7 +471,7 @@ def exact_timing():
 def test_vectors_current(cases_dir=CASES_DIR):
     scratch = tempfile.mkdtemp(prefix="cases_", dir=SCRATCH)
     stale = []
-    for name in gen_vectors.CASES:
+    for name in {**gen_vectors.CASES, **gen_vectors.LONG_CASES}:
         stim, chip, outputs, reads = gen_vectors.build(name)
         for suffix, text in (("stim.hex", gen_vectors.encode_stimulus(stim.ops, reads)),
                              ("out.hex", gen_vectors.encode_outputs(outputs))):

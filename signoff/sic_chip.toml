@@ -4,6 +4,18 @@ design = "design.json"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# The long-history case: the sign-off bench as it stands, playing the case
+# long_history of tests/cases (2,080 pass sets, about 179 ms of chip time),
+# so that reference samples reach engine 1's half of the history. It takes
+# far longer than the 40 s that the bench's twelve runs share, so it is a
+# bench of its own; it counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "sic_chip_tb"
+files = ["tb/sic_chip_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=resets +case=long_history +watchdog_us=400000"]
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
