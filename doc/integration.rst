@@ -9,15 +9,18 @@ up and watches it over an SPI register port. This guide gives what the board
 and the firmware must provide. The exact behaviour at the ports and registers
 is specified in :doc:`interface`, and the arithmetic in :doc:`processing`.
 
-The chip is not signed off: one item of the project's sign-off, the share of
-injected design faults that the test bench catches, stays open, and no
-figure of the chip itself misses its limit. Figures below come from run F5,
-the layout of release 1.0, and the open items are listed at the end. The
-hand-off files are built from release 1.1, which is release 1.0 with straps
-added on the top metals between the core ring and the top and bottom pads
-(ECO 1). ECO 1 changes no pin, cell or signal wire, so the pinout, the pad
-list and the board timing of release 1.0 hold for release 1.1, and
-:doc:`release` gives its own sign-off figures.
+The project's sign-off run of release 1.2's layout (run E4) gives SIGNOFF
+PASS, and no figure of the chip itself misses its limit. At a release the
+sign-off command does not count the bench's long run, so the release run
+fails on one item, the share of injected design faults that the bench's
+twelve short runs alone catch (:doc:`release`).
+Figures below come from run F5, the layout of release 1.0, and the open
+items are listed at the end. The hand-off files are built from release
+1.2, whose layout is release 1.1's: release 1.0 with straps added on the
+top metals between the core ring and the top and bottom pads (ECO 1).
+ECO 1 changes no pin, cell or signal wire, so the pinout, the pad list and
+the board timing of release 1.0 hold for releases 1.1 and 1.2, and
+:doc:`release` gives their own sign-off figures.
 
 Pinout
 ------
@@ -446,37 +449,27 @@ have straps of their own to the core ring.
 Known misses
 ------------
 
-No figure of the chip misses its limit on run F5: setup and hold are met in
-both modes at every corner (worst setup +0.380 ns, worst hold +0.069 ns),
-and so are the clock checks, slew, capacitance and fanout, DRC and LVS. One
-item of the project's sign-off stays open:
+No figure of the chip misses its limit on run F5 or, for ECO 1's layout,
+on run E4: setup and hold are met in both modes at every corner (worst
+setup +0.380 ns, worst hold +0.069 ns), and so are the clock checks, slew,
+capacitance and fanout, DRC and LVS.
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure, run F5
-     - target
-   * - design faults injected into the RTL and caught by the bench
-     - 23 of 30
-     - at least 26
-
-The four faults that need most of the missing coverage lie in the second tap
-engine's half of the reference history, which first holds a nonzero sample
-2,048 sample periods (256 ms at 8 kS/s) after a reset, longer than the
-sign-off bench runs; three more change bits that no input can bring to a
-pin. The bench checks every output frame bit-exact against the reference
-model, on the RTL and on both netlists. A longer run of the same bench, an
-own check outside the sign-off bench, replays 2,080 sample periods at a
-shorter frame spacing on the RTL and matches every frame, so the second
-engine's arithmetic on real history is simulated too; it fails on each of
-the four faults, but takes about two minutes, beyond the bench's budget
-(runs/mutants_long_history.rst). It was not run on the netlists.
+The bench catches 27 of 30 design faults injected into the RTL (at least
+26) in run E4, with the long-history run counted: a longer run of the same
+bench that replays 2,080 sample periods at a shorter frame spacing, so that
+the second tap engine's half of the reference history holds nonzero
+samples, which first arrive 2,048 sample periods after a reset. It matches
+every frame bit for bit and catches the four faults that need such samples.
+The project's sign-off counts it as an extra bench, which it does not count
+at a release; the twelve runs of the bench alone catch 23 of 30, so the
+release run fails on this item (:doc:`release`). The long run was not run
+on the netlists. The three faults that stay uncaught change bits that no
+input can bring to a pin (runs/mutants_long_history.rst).
 
 Hand-off files
 --------------
 
-``make handoff`` copies the files below from release 1.1's layout into
+``make handoff`` copies the files below from release 1.2's layout into
 build/handoff, with a manifest that gives each file's generator, the commit
 checked out when the package was made, and its SHA-256. ``make
 handoff-v1.0`` builds release 1.0's package in build/handoff_v1.0 the same

@@ -1,10 +1,120 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 5c929f9 of this repository. Its layout is release
+1.1's, ECO 1's, file for file: no RTL, constraint, flow script or layout
+changed. It adds the long-history case to both sign-off configurations as
+an extra bench (``[[extra_bench]]``): the sign-off bench as it stands,
+playing the committed case tests/cases/long_history over 2,080 pass sets,
+so that reference samples reach engine 1's half of the history. The
+sign-off command runs that bench in its coverage and mutants checks, where
+it catches the four mutants that need engine 1's history (runs/mutants_long_history.rst,
+run L2), and mutants passes with 27 of 30 (bar 26); signoff/pending has
+no row left, so the file is gone. `make signoff` now signs off ECO 1's layout alone, with
+release 1.0's currents and static drop from a run of its power and ir
+checks, and `make signoff-v1.0` runs release 1.0's whole configuration.
+
+The sign-off run
+~~~~~~~~~~~~~~~~
+
+Run E4 is `make -j4 signoff` in a clean clone of commit 5c929f9 with no
+build folder and the locked files beside it, 8 threads for every flow
+stage, with nothing else running on the machine. It rebuilt release 1.0's
+final database and GDS (SHA-256 07e1b26f... and bdc2d559...) and ECO 1's
+(a7569baa... and 7f8dcca1...), the same files as runs E2 and E3, ran
+release 1.0's power and ir checks alone, and signed off ECO 1's layout
+with `signoff run signoff/sic_chip_eco1.toml --record`::
+
+   SIGNOFF PASS sic_chip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The clock reports of both modes, release 1.0's currents check, the eight
+own checks on ECO 1's layout (ECO 1's targets among them) and the two
+self-tests passed, and the command ended with exit status 0 after 3 h 17
+min (memory peak 32.1 GB). runs/signoff.csv is as that run's --record
+left it, the committed file unchanged. runs/release_1_2.rst gives each
+stage's and each check's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, run E4
+     - limit
+   * - worst setup slack, both modes, every corner
+     - +0.380 ns
+     - at least 0
+   * - worst hold slack, both modes, every corner
+     - +0.069 ns
+     - at least 0
+   * - clock-pin slew, typical corner
+     - 59.0 ps
+     - at most 150 ps
+   * - CLK insertion delay and skew, slow corner, func / shift
+     - 3.079 / 3.230 ns, 0.328 / 0.556 ns (release 1.0's tree, which ECO 1 leaves as it is)
+     - 3.5 ns, 0.6 ns
+   * - DRC markers, kit deck, and LVS
+     - 0 (760 Pad.fR markers inside the kit's pad cells not counted); 24 of 24 items
+     - 0; every item
+   * - frozen, against release 1.0's final database
+     - 19 of 19 items; 0 cells added, removed or moved; 0 signal nets rerouted
+     - the kept items unchanged
+   * - power, static IR drop VDD / VSS
+     - 57.6 mW, 0.22% / 0.21%
+     - none, 3%
+   * - coverage, lines / branches
+     - 99.2% / 98.8%
+     - 90% / 90%
+   * - mutants, all modules / control logic
+     - 27 of 30 / 17 of 20 with the extra bench; 23 of 30 / 17 of 20 by the twelve runs alone
+     - 26 / 14
+
+The release run
+~~~~~~~~~~~~~~~
+
+At a release the sign-off command counts no extra bench (`signoff help
+function`, section mutants: an extra bench "counts for both checks, but
+not at a release"), so a release run's mutants check counts the bench's
+twelve runs alone, 23 of 30 against the bar of 26, and fails. That is the
+command's documented rule, and no 'tool:' row stands for it.
+
+In run E4's clone, once `make signoff` had ended, `signoff run
+signoff/sic_chip_eco1.toml --release --out build/signoff/release_eco1`
+ran alone from 18:05 to 18:36 (memory peak 25.9 GB) and gave::
+
+   FAIL  mutants      1 of 2 items passed, 835 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  lvs          24 of 24 items passed, 1852 s
+   PASS  drc          3 of 3 items passed, 1862 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL sic_chip_eco1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Every other check passed, the record of figures among them. At a release
+the kit's extra DRC rules are not run; `make signoff`'s sign-off run ran
+them. Release 1.2 is the commit of both runs, 5c929f9. `make handoff`
+then built release 1.2's package in the same clone, each file with that
+commit and its SHA-256 (the GDS ECO 1's, 7f8dcca1...).
+
+What is open
+~~~~~~~~~~~~
+
+- The release run fails on mutants, since at a release the command counts
+  no extra bench (23 of 30 by the twelve runs, bar 26).
+- Release 1.0's whole configuration, `make signoff-v1.0`, has not yet run
+  on run E4's database.
+- Three mutants survive with the extra bench; no input brings their bits
+  to a pin (tb/README.rst, Faults out of reach). The long-history case
+  does not run on the netlists.
+- ECO 1 places no TopMetal1 fill tile back beside its straps, where none
+  fits; the density rules pass without them.
+
 Release 1.1
 -----------
 
-Release 1.1 is commit 48ff6c5 of this repository, tagged v1.1. It is
+Release 1.1 is commit 48ff6c5 of this repository. It is
 release 1.0's layout with one engineering change order, ECO 1, which adds
 straps on the top metals between the core ring and the pads of the top and
 bottom edges, so that each edge's core supply pair feeds its own side of
@@ -150,7 +260,7 @@ What is open
 Release 1.0
 -----------
 
-Release 1.0 is commit e2f9920 of this repository, tagged v1.0. It is not
+Release 1.0 is commit e2f9920 of this repository. It is not
 signed off. From a clean clone of the release commit, `make signoff` ran
 once and gave SIGNOFF OPEN: every check passed but mutants, which stays
 open (the bench catches 23 of 30 injected design faults, and the bar is
@@ -159,7 +269,7 @@ ended with SIGNOFF FAIL on mutants alone, since at a release an open item
 fails; its other 28 checks passed, the record of figures among them. No
 figure of the chip misses its limit.
 
-The tag v1.0 first stood at commit 7639e91, whose release run failed on a
+Release 1.0 was first made at commit 7639e91, whose release run failed on a
 stale record of figures as well and whose `make signoff` had to run its
 sign-off part twice (runs/route_eco_sizing.rst). Commit e2f9920 differs
 from it only in documentation and run records, and its layout is the same

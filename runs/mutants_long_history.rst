@@ -1,6 +1,9 @@
 Run L1: the long-history run and the four history survivors
 ==========================================================
 
+Run L2, at the end of this page, later ran the same case as the sign-off's
+extra bench, which took the mutants check to 27 of 30 and closed the row.
+
 Run L1 is the third attempt on the mutants row, after the two rounds of
 better tests that took the count over all modules from 17 to 21 and from 21
 to 23 of 30. It asks whether any test at the pins can reach the four
@@ -156,3 +159,116 @@ What was not run
 * The mutant runs used the sign-off command's mutated bench of run F5 by
   hand; no sign-off check was run on them, and the control-logic draw was
   not tried.
+
+Run L2: the long-history case as the sign-off's extra bench
+-----------------------------------------------------------
+
+Run L2 is the fourth attempt on the mutants row, and the first in which the
+sign-off command itself runs the case. ``signoff help function`` (section
+mutants) gives a longer bench of the same top a place of its own,
+``[[extra_bench]]``, which counts for coverage and mutants but not at a
+release. Both sign-off configurations now name the sign-off bench as it
+stands (top ``sic_chip_tb``, tb/sic_chip_tb.sv, include folder tb,
+timescale 1ns/1ps) with the one run
+``+test=resets +case=long_history +watchdog_us=400000``, and the case's
+stimulus and expected output are committed in tests/cases as generated
+files of ``model/gen_vectors.py`` (``make vectors``), so that the bench
+reads them from the project's root. Nothing in the RTL, the bench, the
+constraints or the flow changed. The run below was made on 2026-12-27 with
+the files of commit 5c929f9, except that signoff/pending still held both
+mutants rows::
+
+   signoff run signoff/sic_chip_eco1.toml --only design,bench,coverage,mutants --out build/signoff/extra_eco1
+
+It took 13 min 1 s on the machine alone (peak resident size of the
+command 0.5 GB). The command's lines::
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        17 of 17 items passed, 30 s
+   PASS  coverage     3 of 3 items passed, 168 s
+           note: lines: 99.2% by the design's own bench alone, which is what binds at a release
+           note: branches: 98.8% by the design's own bench alone, which is what binds at a release
+   FAIL  mutants      2 of 3 items passed, 780 s
+           fail pending/all: nothing fails under the pending row sic_chip_eco1:mutants:all: remove the row
+           note: all: 76.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 11 (all): rtl/sync_cell.sv:51: u_core.u_spi_regs.u_read_ack_sync.rst_n stuck at 1 at pin RESET_B of u_core.u_spi_regs.u_read_ack_sync.g_clear.g_stage[1].u_flop
+           note: survivor 16 (all): rtl/tap_engine.sv:684: u_core.g_engine[0].engine.rounded_q_q[3] inverted in 'rounded_q_q >>> result_shift_q', in the logic of u_core.g_engine[0].engine.shifted_q (Yosys's $sshr, pin A, bit 3 of 42)
+           note: survivor 21 (all): rtl/tap_engine.sv:98: u_core.sequencer.history_write stuck at 1 in 'if (clear_write) begin', in the logic of u_core.g_engine[1].engine.reference_write_next
+           note: survivor 96 (control): rtl/error_gain.sv:465: u_core.gain.power_gain[1] stuck at 0 in 'normalizer_q <= 48'(power_gain);', in the logic of u_core.gain.normalizer_q (Yosys's $mux, pin B, bit 1 of 48)
+           note: survivor 97 (control): rtl/sram_1024x64.sv:21: u_core.g_engine[0].engine.reference_memory.memory_enable stuck at 1
+           note: survivor 101 (control): rtl/pass_sequencer.sv:117: u_core.sequencer.phase_q stuck at 0
+
+and the two draws in its report::
+
+   pass all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+   pass control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+Which checks build and run the extra bench, read from the run's folder:
+
+* bench: no. Its 17 items are the twelve runs and five items of the top,
+  the clocks and the reset, as before.
+* coverage: yes. It builds the extra bench (coverage/line1) beside the
+  bench (coverage/line0) and runs the case once: BENCH PASS, 179 ms of chip
+  time in 148.2 s. Lines (99.2%, 977 of 985) and branches (98.8%, 331 of
+  335) are the same as without it: the case reaches no line or branch that
+  the twelve runs miss.
+* mutants: yes. It builds the extra bench with the mutants
+  (mutants/bench1), runs it twice with no mutant on (143.2 s and 148.8 s,
+  both BENCH PASS), and then on the mutants that the twelve runs leave
+  alive.
+* gatesim was not part of this run. In run E4's whole sign-off run
+  (runs/release_1_2.rst) it gave 24 items, the twelve runs on the
+  synthesized and the final netlist, and its folder holds no run of the
+  case: gatesim does not run the extra bench.
+
+Mutants against run F5's table (and run E3's, which is the same draw):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run F5 and run E3
+     - run L2
+   * - 14, engine 0 boundary bit 0 stuck at 0
+     - survived
+     - caught by the extra bench
+   * - 19, engine 1 gain digit inverted
+     - survived
+     - caught by the extra bench
+   * - 26, engine 1 channel register bit stuck at 1
+     - survived
+     - caught by the extra bench
+   * - 29, engine 1 update digit
+     - survived
+     - caught by the extra bench
+   * - 11, read-acknowledge synchronizer stage 2 reset lost
+     - survived
+     - survived
+   * - 16, engine 0 rounded increment bit 3 inverted
+     - survived
+     - survived
+   * - 21, engine-1 reference reads made writes with every mask bit low
+     - survived
+     - survived
+   * - over all modules
+     - 23 of 30 (bar 26)
+     - 27 of 30 (bar 26)
+   * - control logic
+     - 17 of 20 (bar 14), survivors 96, 97 and 101
+     - 17 of 20, the same three survivors
+
+Every other mutant has the verdict of run E3's table, number for number
+(the draw of both checks is unchanged). The three survivors that stand are
+those of tb/README.rst, Faults out of reach, which no input can bring to a
+pin. With mutants passing under the bars, the pending row under which
+nothing failed was removed from signoff/pending for both configurations
+(the file held no other row, so it went), and mutants is no longer an open
+item. The figure that binds at a release stays 76.7% (23 of 30), since a
+release counts no extra bench.
+
+The own long-history check and its self-test left ``make ci`` and ``make
+signoff``: the sign-off runs the same case, and the mutants table, in which
+the case fails on mutants 14, 19, 26 and 29, is the run in which it is seen
+to fail on a bad input. The scripts stay as ``make own-long-history`` and
+``make own-long-history-selftest`` for the speed probe and for the case on
+changed RTL; they were not run in run L2.
