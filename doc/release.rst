@@ -98,13 +98,32 @@ them. Release 1.2 is the commit of both runs, 5c929f9. `make handoff`
 then built release 1.2's package in the same clone, each file with that
 commit and its SHA-256 (the GDS ECO 1's, 7f8dcca1...).
 
+Release 1.0's whole configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone, with nothing beside it, `make signoff-v1.0` ran
+`signoff run signoff/sic_chip.toml` on the database and GDS that `make
+signoff` had built (release 1.0's, 07e1b26f... and bdc2d559...), then
+release 1.0's own checks: exit status 0 after 1 h 38 min 49 s. The run
+counts the extra bench, as `make signoff`'s does::
+
+   PASS  mutants      2 of 2 items passed, 1263 s
+   PASS  lvs          24 of 24 items passed, 1816 s
+   PASS  drc          3 of 3 items passed, 5516 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sic_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Mutants 27 of 30 and 17 of 20, with the survivors of ECO 1's run; the
+record check found release 1.0's committed figures again. The own checks
+gave ``own-checks: 7 passed, 0 failed``. `make handoff-v1.0` then built
+release 1.0's package. Each check with its time is in runs/release_1_2.rst.
+
 What is open
 ~~~~~~~~~~~~
 
 - The release run fails on mutants, since at a release the command counts
   no extra bench (23 of 30 by the twelve runs, bar 26).
-- Release 1.0's whole configuration, `make signoff-v1.0`, has not yet run
-  on run E4's database.
 - Three mutants survive with the extra bench; no input brings their bits
   to a pin (tb/README.rst, Faults out of reach). The long-history case
   does not run on the netlists.

@@ -305,15 +305,83 @@ mutants, the case's only runs in CI::
 with 27 of 30 and 17 of 20 in release 1.0's configuration, as in ECO
 1's.
 
+Release 1.0's whole configuration
+---------------------------------
+
+In run E4's clone, once the release run, the hand-off and the CI dry run
+had ended and with nothing beside it, ``make signoff-v1.0`` (``signoff
+run signoff/sic_chip.toml`` on the database and GDS that `make signoff`
+built, then release 1.0's own checks) ran from 19:37:19 to 21:16:08:
+exit status 0 after 5,929 s (1 h 38 min 49 s); the largest single
+process reached a resident size of 13.5 GB (the machine's total in use
+was not logged in this run). Each check with its time::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 22 s
+   PASS  bench        17 of 17 items passed, 27 s
+   PASS  crossings    9 of 9 items passed, 57 s
+   PASS  equiv        6 of 6 items passed, 58 s
+   PASS  antenna      1 of 1 items passed, 102 s
+   PASS  placement    3 of 3 items passed, 105 s
+   PASS  parasitics   3 of 3 items passed, 120 s
+   PASS  electrical   19 of 19 items passed, 125 s
+   PASS  slack        39 of 39 items passed, 127 s
+   PASS  corners      12 of 12 items passed, 131 s
+   PASS  coverage     3 of 3 items passed, 153 s
+   PASS  clocks       13 of 13 items passed, 184 s
+   PASS  constrained  19 of 19 items passed, 184 s
+   PASS  sdc          24 of 24 items passed, 186 s
+   PASS  exceptions   3 of 3 items passed, 186 s
+   PASS  grid         11 of 11 items passed, 198 s
+   PASS  macros       7 of 7 items passed, 206 s
+   PASS  power        5 of 5 items passed, 335 s
+   PASS  routing      6 of 6 items passed, 458 s
+   PASS  ir           2 of 2 items passed, 685 s
+   PASS  gatesim      24 of 24 items passed, 718 s
+   PASS  rtl          7 of 7 items passed, 755 s
+   PASS  mutants      2 of 2 items passed, 1263 s
+   PASS  lvs          24 of 24 items passed, 1816 s
+   PASS  drc          3 of 3 items passed, 5516 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_tap_updates_per_sample=16384 bench_latency_sclk=3 synth_cells=52116 die_area_um2=1.1884e+07 core_area_um2=7.4071e+06 cell_area_um2=1.1902e+06 wire_length_um=5.754e+06 power_mw=57.645 period_ns=9.7656 setup_slack_ns=0.37966 hold_slack_ns=0.069126 timed_endpoints=34362 exceptions=28 excepted_endpoints=3636 max_delays_ns=9.7656
+   SIGNOFF PASS sic_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Mutants: 27 of 30 (90%, bar 85%), control 17 of 20 (85%, bar 70%), the
+same survivors as ECO 1's run (11, 16 and 21; control 96, 97 and 101);
+the command notes 76.7% and 85.0% by the design's own bench alone.
+Coverage 99.188% of lines and 98.806% of branches, as before. Run E3's
+run of the same configuration on the same files was SIGNOFF OPEN on
+mutants alone (23 of 30, under its pending row); the extra bench makes
+the difference. The record check passed 17 of 17 without --record: the
+figures equal release 1.0's rows of runs/signoff.csv (slow-corner setup
+0.380 ns, fast-corner hold 0.069 ns, 57.645 mW), and the clone's
+runs/signoff.csv is unchanged. Release 1.0's own checks then gave
+``own-checks: 7 passed, 0 failed`` (utilization 51.70%, TopMetal2 spacing
+with the closest pair 6.600 um, currents with the worst grid segment at
+79.2%, the four-state runs on the RTL, the elaborated RTL and the
+netlist, and the scan shift).
+
+``make handoff-v1.0`` then built release 1.0's package in the same clone
+in 5 s (build/handoff_v1.0, 14 files and manifest.csv).
+
+The own long-history check and its self-test, which left `make ci` and
+`make signoff` in this release, still run by hand: ``make
+own-long-history own-long-history-selftest`` in the same clone took 3 min
+52 s. The check passed (2,080 output frames bit-exact, wall time 92.2 s);
+its self-test's faulted build failed at output frame 2058, as it must
+(``Long history selftest: PASS, the boundary fault shows at output frame
+2058``).
+
 What was not run
 ----------------
 
-- Release 1.0's whole configuration (``make signoff-v1.0``) on run E4's
-  database was not run in this job yet: it needs about 2 hours alone,
-  after `make signoff`, and never beside another sign-off run.
 - The long-history case on the synthesized and final netlists: gatesim
   runs the twelve runs alone, and at a release no check counts the extra
   bench.
-- ``make own-long-history`` and ``make own-long-history-selftest``: the
-  scripts were not run in this job.
-- ``make handoff-v1.0`` was not run in run E4's clone.

@@ -38,3 +38,4 @@ E3,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,eco1_straps
 E3,eco1 sign-off,0.380,0.000,0.199,0.069,0,0 DRC markers,1190177,51.7,eco1_straps.rst
 E4,6_1_final,0.169,0.000,0.173,0.056,0,0 router markers,1190177,51.7,release_1_2.rst
 E4,eco1 sign-off,0.380,0.000,0.199,0.069,0,0 DRC markers,1190177,51.7,release_1_2.rst
+E4,v1.0 sign-off,0.380,0.000,0.200,0.069,0,0 DRC markers,1190177,51.7,release_1_2.rst
