@@ -156,7 +156,7 @@ Time by stage, from the end times of the stage logs:
      - 17:54:48
      - 3 h 17 min
 
-The four files that the issue of this job fixes, with their SHA-256:
+The four files whose SHA-256 values release 1.2 requires to come out of `make signoff` unchanged:
 
 .. list-table::
    :header-rows: 1
