@@ -305,6 +305,11 @@ mutants, the case's only runs in CI::
 with 27 of 30 and 17 of 20 in release 1.0's configuration, as in ECO
 1's.
 
+Once release 1.0's whole configuration had been recorded (records and
+docs alone), ``.ci/run`` ran again the same way in a clean clone of
+commit f4821ad, from 21:28:08 to 21:47:23 with nothing beside it: exit
+status 0 after 1,155 s.
+
 Release 1.0's whole configuration
 ---------------------------------
 

@@ -145,7 +145,8 @@ Open:
   signal nets changed (eco1-targets compares every net of the two DEFs).
 
 CI (`.ci/run`, `make ci`) passed in a clean clone of commit 5c929f9 with an
-empty HOME in 19 min 14 s (runs/release_1_2.rst).
+empty HOME in 19 min 14 s (runs/release_1_2.rst), and again in a clean clone of commit
+f4821ad, which changes records and docs alone, in 19 min 15 s.
 
 ## Using the repository
 
