@@ -14,6 +14,7 @@ include model/Makefile.inc
 include flow/Makefile.inc
 include signoff/checks.inc
 include flow/back.inc
+include eco/eco2.inc
 
 # Run the bench on the RTL through sign-off
 bench:

@@ -1,0 +1,91 @@
+{
+  "top": "sic_chip",
+  "files": [
+    "build/eco2/rtl/sic_chip.sv",
+    "build/eco2/rtl/sic_core.sv",
+    "build/eco2/rtl/tap_engine.sv",
+    "build/eco2/rtl/error_gain.sv",
+    "build/eco2/rtl/pass_sequencer.sv",
+    "build/eco2/rtl/rx_port.sv",
+    "build/eco2/rtl/ref_port.sv",
+    "build/eco2/rtl/out_port.sv",
+    "build/eco2/rtl/cdc_fifo.sv",
+    "build/eco2/rtl/spi_regs.sv",
+    "build/eco2/rtl/sram_1024x64.sv",
+    "build/eco2/rtl/clock_gate.sv",
+    "build/eco2/rtl/sync_cell.sv",
+    "build/eco2/rtl/clock_mux.sv",
+    "build/eco2/rtl/reset_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    },
+    {
+      "port": "sclk",
+      "period_ns": 39.0625,
+      "target_ns": 39.0625
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 100,
+      "target_ns": 100
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "sic_chip_tb",
+    "files": [
+      "build/eco2/tb/sic_chip_tb.sv"
+    ],
+    "inc": [
+      "build/eco2/tb"
+    ],
+    "data": [
+      "tests/cases/release_2_1"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +cases=tests/cases/release_2_1",
+      "+test=rst_first_spi +verilator+rand+reset+2 +verilator+seed+2 +cases=tests/cases/release_2_1",
+      "+test=late_frames +cases=tests/cases/release_2_1",
+      "+test=missing_doubled +cases=tests/cases/release_2_1",
+      "+test=freeze_regs +cases=tests/cases/release_2_1",
+      "+test=saturation +cases=tests/cases/release_2_1",
+      "+test=aborts +cases=tests/cases/release_2_1",
+      "+test=resets +cases=tests/cases/release_2_1",
+      "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +cases=tests/cases/release_2_1",
+      "+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +cases=tests/cases/release_2_1",
+      "+test=spi_timing +seed=3 +cases=tests/cases/release_2_1",
+      "+test=test_mode +seed=4 +cases=tests/cases/release_2_1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sic_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tap_updates_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
