@@ -6,6 +6,11 @@ ports, the frame formats of the sample ports, the SPI transactions, the
 registers, the resets and the test modes. The arithmetic behind the outputs
 is in :doc:`processing`.
 
+The page specifies release 2.0 and release 2.1. Release 2.1 adds the
+registers REVISION, RANGE and RANGE_IRQ_ENABLE at addresses that release 2.0
+leaves unmapped, and nothing else at the pins changes. Text that holds for
+release 2.1 alone says so.
+
 Ports
 -----
 
@@ -141,14 +146,15 @@ complete receive frame. At the capture of the last byte of frame F:
    of the FIFO carries the tag F, the frame takes it. Otherwise the frame is
    late and takes zero.
 
-The SCLK side counts the entries that it has written and whose predictions
-have not yet come back. Predictions come back in the order of the entries.
-A prediction that reaches the head of the FIFO is kept for the next frame
-only if it belongs to the latest written entry (the count is 1) and carries
-the tag of the next frame to complete. Every other prediction is dropped as
-soon as it arrives, so a late prediction never serves a later frame, however
-many frames arrive during one pass set. The count is cleared by every reset
-of the FIFOs.
+   The SCLK side counts the entries that it has written and whose predictions
+   have not yet come back. Predictions come back in the order of the entries.
+   A prediction that reaches the head of the FIFO is kept for the next frame
+   only if it belongs to the latest written entry (the count is 1) and carries
+   the tag of the next frame to complete. Every other prediction is dropped as
+   soon as it arrives, so a late prediction never serves a later frame, however
+   many frames arrive during one pass set. The count is cleared by every reset
+   of the FIFOs.
+
 3. The output frame is formed and sent (see :doc:`processing`).
 4. The frame entry is written into the frame FIFO: the four errors, x, F and
    the flags late, primed, missing, doubled, abort and overrun. If the frame
@@ -278,6 +284,25 @@ Registers are 16 bits wide. Unused bits read as 0 and ignore writes.
      - R
      - 0x0000
      - tap updates of the last completed pass set (16,384 with every channel)
+   * - 0x0A
+     - REVISION
+     - R
+     - 0x0001
+     - release 2.1 only: register map revision (writes are ignored)
+   * - 0x0B
+     - RANGE
+     - R, W1C
+     - 0x0000
+     - release 2.1 only: bits 3:0, sticky outputs at full scale, bit c for channel c
+   * - 0x0C
+     - RANGE_IRQ_ENABLE
+     - RW
+     - 0x0000
+     - release 2.1 only: bits 3:0, bit c enables RANGE bit c onto ``irq``
+
+In release 2.0 the addresses 0x0A to 0x0C are not in the map, so they read 0
+and ignore writes, as every unmapped address does. In release 2.1 the map
+ends at 0x0C.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -301,12 +326,21 @@ Registers are 16 bits wide. Unused bits read as 0 and ignore writes.
      - OVERRUN
      - followed an entry that was dropped on a full frame FIFO
 
-``irq`` is 1 while any STATUS bit that IRQ_ENABLE enables is 1. It comes from
-a CLK-domain register.
+RANGE bit c is set when the CLK side takes an entry in which eI or eQ of
+channel c is at full scale (see Outputs at full scale below). Bits 15:4 of
+RANGE and RANGE_IRQ_ENABLE read 0 and ignore writes. RANGE and
+RANGE_IRQ_ENABLE belong to the register file, so only ``rst_n`` clears them.
 
-Writing 1 to a STATUS bit clears it. When a write that clears a bit lands in
-the same CLK cycle as a new event of that bit, the bit stays set, so no event
-is lost. Reads have no side effects.
+``irq`` is 1 while any STATUS bit that IRQ_ENABLE enables is 1. In release
+2.1 it is also 1 while any RANGE bit that RANGE_IRQ_ENABLE enables is 1. It
+comes from a CLK-domain register that follows both terms one CLK edge
+later, so ``irq`` rises at the edge after an enabled bit is set or a set bit
+is enabled, and falls at the edge after the last such bit is cleared or
+disabled.
+
+Writing 1 to a STATUS bit or a RANGE bit clears it. When a write that clears
+a bit lands in the same CLK cycle as a new event of that bit, the bit stays
+set, so no event is lost. Reads have no side effects.
 
 STEP, GAIN_FLOOR, DITHER_THRESHOLD and FREEZE are captured when a pass set
 takes its entry. A write that lands while a pass set runs therefore takes
@@ -316,6 +350,76 @@ cancelled with the frozen coefficients.
 
 A tap update is one tap of one channel processed in a pass, frozen or not.
 TAP_COUNT reads 16,384 after every complete pass set.
+
+Event timing
+~~~~~~~~~~~~
+
+Let edge t be the CLK edge at which the pass sequencer takes a frame entry.
+At that edge it leaves idle and copies the entry's errors and flags, and
+it pops the entry from the frame FIFO at the next edge. The entry's events
+then appear as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CLK edge
+     - both releases
+     - release 2.1
+   * - t + 1
+     - the STATUS bits of the entry's flags are 1
+     - the entry's RANGE events are registered
+   * - t + 2
+     - ``irq`` is 1 if one of those STATUS bits is enabled
+     - the RANGE bits are 1
+   * - t + 3
+     -
+     - ``irq`` is 1 if one of those RANGE bits is enabled
+
+A write acts at the one CLK edge at which the register file applies it (see
+SPI transactions above for its delay). A clear of STATUS that
+acts at edge t + 1 leaves the entry's STATUS bits set, and a clear of RANGE
+that acts at edge t + 2 leaves its RANGE bits set. RANGE therefore behaves
+as STATUS does, one CLK cycle later. A read samples the register file at one
+CLK edge, in the window given in SPI transactions above. It returns the
+entry's STATUS bits when that edge is t + 2 or later, and its RANGE bits
+when that edge is t + 3 or later.
+
+Outputs at full scale
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 an output is at full scale when its value is 32,767 (0x7FFF)
+or -32,768 (0x8000). Only the value counts, not how it came about, so the
+output is at full scale in each of these cases:
+
+- the difference d - y lies outside the 16-bit range and saturates
+- the difference lands on 32,767 or -32,768 without saturating
+- d sits at a rail and no prediction is subtracted, as for the primed frame
+  after a reset and for a late frame (y = 0)
+
+A received sample at a rail under a nonzero prediction whose difference lies
+inside the range gives an output inside the range, and sets no bit. With
+d = 32,767, a prediction of 5 gives 32,762 and no event, while a prediction
+of -5 saturates the difference and sets the bit. The modem's converter
+reports its own overload, so clipping of the received sample itself is not
+reported.
+
+The events are formed on the CLK side from the errors of the entry, which
+are the values of that frame's output. The outputs of a frame whose entry
+is dropped on a full frame FIFO (the next entry carries OVERRUN) or lost in
+a FIFO reset (see Resets) set no RANGE bit.
+
+Release 2.0 firmware on release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At every address that release 2.0 maps, release 2.1 behaves as release 2.0.
+ID still reads 0x51C2, STATUS and IRQ_ENABLE keep their bits and reset
+values, and IRQ_ENABLE still ignores bits 15:5, so a write of 0xFFFF reads
+back 0x001F. RANGE_IRQ_ENABLE resets to 0, and firmware that never writes
+0x0C gets no new interrupt. An output at full scale then sets a RANGE bit
+but never drives ``irq``, and a clear of STATUS with 0x001F brings ``irq``
+to 0 as it does in release 2.0. Only reads of 0x0A to 0x0C differ, so
+REVISION (0 in release 2.0, 0x0001 in release 2.1) tells the releases
+apart.
 
 Resets
 ------
@@ -357,7 +461,8 @@ completes without sending its prediction if only the SCLK domain is reset.
 Entries in the frame FIFO are lost.
 
 After any reset the first complete receive frame takes the primed (zero)
-prediction with a zero step. Its output equals d, and no status bit is set.
+prediction with a zero step. Its output equals d, and no STATUS bit is set.
+In release 2.1 it sets a RANGE bit when d sits at a rail.
 
 After a CLK-domain reset the sequencer clears the coefficient and history
 memories, which takes 1,100 CLK cycles. Entries wait in the frame FIFO during
@@ -366,6 +471,7 @@ bytes on ``rx_*`` and ``ref_*`` are ignored while the SCLK domain is in
 reset, and no output frame is sent. The sample ports accept bytes from the
 fourth ``sclk`` cycle after ``rst_n`` rises, and from the fourth ``sclk``
 cycle after an SCLK-domain reset by RESET bit 1 ends.
+
 
 Requests that meet
 ------------------
@@ -378,9 +484,9 @@ fixed as follows.
 
    * - requests
      - outcome
-   * - a write of 1 to a STATUS bit and a new event of that bit in the same cycle
+   * - a write of 1 to a STATUS bit, or in release 2.1 a RANGE bit, and a new event of that bit in the same cycle
      - the bit stays set
-   * - a write of 0 to a STATUS bit
+   * - a write of 0 to a STATUS or RANGE bit
      - no effect
    * - a register write while a pass set runs
      - the running pass set keeps the values that it captured, and the next one takes the new value
@@ -391,7 +497,7 @@ fixed as follows.
    * - a reference frame that completes in the cycle of the receive frame's last byte
      - counts for that period
    * - a receive frame on a full frame FIFO
-     - its output is sent, its entry is dropped with its own flags, and the next entry carries the overrun flag
+     - its output is sent, its entry is dropped with its own flags, and the next entry carries the overrun flag. In release 2.1 its outputs set no RANGE bit.
    * - a receive frame with no prediction (empty prediction FIFO)
      - late: its output equals d, and its pass set runs with a zero step
    * - a broken-off frame and the abort flag
@@ -406,6 +512,8 @@ fixed as follows.
      - it counts in PASS_COUNT and TAP_COUNT
    * - a CLK-domain reset and abort or overrun flags waiting on the SCLK side
      - the flags are kept for the next entry
+   * - a CLK-domain reset that starts at the edge t at which an entry is taken, or at edge t + 1
+     - a reset that starts at edge t loses the entry's STATUS bits and RANGE events. One that starts at edge t + 1 keeps its STATUS bits, and in release 2.1 loses its RANGE events, because the register that holds them for a cycle belongs to the CLK domain.
    * - a frame that completes during a CLK-domain reset
      - it may take the primed prediction, and then the next frame is late once
    * - a RESET bit written while ``sclk`` is stopped
