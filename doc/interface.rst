@@ -472,6 +472,62 @@ reset, and no output frame is sent. The sample ports accept bytes from the
 fourth ``sclk`` cycle after ``rst_n`` rises, and from the fourth ``sclk``
 cycle after an SCLK-domain reset by RESET bit 1 ends.
 
+Frame entries during a FIFO reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output port writes a frame's entry into the frame FIFO at the ``sclk``
+edge that launches byte 14 of the output frame, one cycle before the last
+byte. At that edge the waiting abort and overrun flags go into the entry and
+the output port clears them. While the FIFO's write side is in reset its
+pointers are held at zero, so it never reads full and the output port counts
+the entry as written, but the FIFO does not keep it. The entry is then lost,
+and so are the abort and overrun flags that were waiting for it, which no
+later entry carries. Release 2.0 and release 2.1 behave the same.
+
+A RESET-bit reset starts at the CLK edge at which the register file raises
+its request, which is the edge after the write of RESET acts when no reset
+runs. Each reset holds the output port and the FIFOs as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - output port
+     - an entry written during the FIFO reset
+   * - ``rst_n`` low
+     - in reset with the FIFOs, which clears its waiting flags
+     - cannot occur, because the output port sends no frame
+   * - RESET bit 1, alone or with bit 0
+     - in reset on the same schedule as the FIFOs' SCLK sides, which clears
+       its waiting flags and cuts off the frame in progress
+     - cannot occur, as for ``rst_n``
+   * - RESET bit 0 alone
+     - keeps running, with its waiting flags
+     - lost, with the waiting flags
+
+Under a RESET-bit reset the SCLK sides of both FIFOs are held in reset at
+the first five ``sclk`` edges after the reset starts. Three edges pass before
+the acknowledgement leaves its synchronizer, the register file sees it and
+drops the request three CLK edges later (before the next ``sclk`` edge), and
+the release synchronizer adds two edges. The acknowledgement and the release
+are each sampled by a synchronizer from the other clock, and each can
+resolve one edge late, so the write side is held at five to seven ``sclk``
+edges. The CLK sides are held from the start of the reset to the second CLK
+edge after the request drops.
+
+RESET bit 0 alone therefore loses an entry and the flags waiting for it when
+the reset starts in one of the five ``sclk`` cycles before the entry write,
+which are the cycles in which bytes 9 to 13 of the output frame are on
+``out_data``, or up to seven cycles before it when a synchronizer resolves
+late. A reset that starts earlier has released the write side by the entry
+write, so the entry is written with the flags and waits in the FIFO through
+the memory clear. A reset that starts after the entry write finds the entry
+in the FIFO, where it is lost with the flags that it carries unless the CLK
+side has already taken it (at the third CLK edge after the write at the
+earliest). The directed bench in tests/entry_reset checks these outcomes in
+both releases. It resets the CLK domain at each ``sclk`` offset from -10 to
++10 cycles around the entry write of a frame with an abort waiting, and
+checks STATUS after the next entry.
 
 Requests that meet
 ------------------
@@ -511,7 +567,11 @@ fixed as follows.
    * - a pass set that completes without sending its prediction (SCLK-domain reset)
      - it counts in PASS_COUNT and TAP_COUNT
    * - a CLK-domain reset and abort or overrun flags waiting on the SCLK side
-     - the flags are kept for the next entry
+     - the flags are kept for the next entry, unless that entry is written while the frame FIFO's write side is still in reset (see Frame entries during a FIFO reset), when they are lost with it
+   * - an entry written while the frame FIFO's write side is in reset
+     - the entry is lost with its own flags and with the abort and overrun flags that were waiting for it, and no later entry carries them
+   * - an SCLK-domain reset and abort or overrun flags waiting on the SCLK side
+     - the flags are cleared
    * - a CLK-domain reset that starts at the edge t at which an entry is taken, or at edge t + 1
      - a reset that starts at edge t loses the entry's STATUS bits and RANGE events. One that starts at edge t + 1 keeps its STATUS bits, and in release 2.1 loses its RANGE events, because the register that holds them for a cycle belongs to the CLK domain.
    * - a frame that completes during a CLK-domain reset
