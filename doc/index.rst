@@ -22,6 +22,7 @@ SRAMs and about 32,000 cells, in a 64-pin QFN.
    board_timing
    design_review
    release
+   eco2
 
 Operation
 ---------
