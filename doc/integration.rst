@@ -17,7 +17,10 @@ twelve short runs alone catch (:doc:`release`). Figures below come from
 run S1, and the open items are listed at the end. Release 2.0 stops each
 tap engine's clock between pass sets (:doc:`power`), which changes nothing
 at the pins, so the pinout of release 1.2 holds. The pad list and the
-board timing sheet are written from release 2.0's layout.
+board timing sheet are written from release 2.0's layout. Release 2.1 adds
+three registers (see Firmware on release 2.1 below). It is made as an
+engineering change order on release 2.0's layout and has not run to
+sign-off yet, so every figure in this guide is release 2.0's.
 
 Pinout
 ------
@@ -280,6 +283,72 @@ to your board. When it rises, read STATUS (0x85 0x00 0x00 0x00) and write the
 value that you read back to STATUS (0x05 and the two bytes) to clear the
 events that you have handled. An event that arrives in the cycle of the clear
 stays set.
+
+Firmware on release 2.1
+-----------------------
+
+Release 2.1 adds three registers at addresses that release 2.0 leaves
+unmapped, and changes nothing at any address that release 2.0 uses, so
+firmware written for release 2.0 runs on it unchanged. ID at 0x00 reads
+0x51C2 in both releases. To tell them apart, read REVISION (0x8A 0x00 0x00
+0x00), which returns 0x0001 in release 2.1 and 0 in release 2.0.
+
+.. list-table:: Registers of release 2.1
+   :header-rows: 1
+
+   * - address
+     - name
+     - reset value
+     - use
+   * - 0x0A
+     - REVISION
+     - 0x0001
+     - register map revision, read only
+   * - 0x0B
+     - RANGE
+     - 0x0000
+     - bit c is set when an output of channel c reaches full scale, write 1
+       to clear
+   * - 0x0C
+     - RANGE_IRQ_ENABLE
+     - 0x0000
+     - bit c puts RANGE bit c on ``irq``
+
+An output at full scale is an eI or eQ of 32,767 or -32,768. It means that
+the subtraction clipped, or that a received sample sat at the rail with no
+prediction subtracted (the first frame after a reset, or a late frame), so
+either the filter has diverged or the cancellation is too weak for the
+output range. A received sample at the rail under a working prediction is
+not reported, so take the converter's overload from the converter itself.
+:doc:`interface` gives the exact rule and the timing of the bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - action, bytes on ``spi_mosi``
+     - what it does
+   * - 1
+     - 0x0C 0x00 0x0F
+     - enables the RANGE bits of all four channels onto ``irq``
+   * - 2
+     - 0x8B 0x00 0x00 0x00, after ``irq`` rises
+     - reads RANGE (and read STATUS as before, since either can raise
+       ``irq``)
+   * - 3
+     - 0x0B and the two bytes read
+     - clears the RANGE bits that you have handled
+
+RANGE keeps its bits until you clear them, and an event in the cycle of the
+clear stays set, as in STATUS. Only ``rst_n`` clears RANGE and
+RANGE_IRQ_ENABLE, so both keep their values through a reset by the RESET
+register. You can also leave RANGE_IRQ_ENABLE at 0 and read RANGE once per
+frame or per block of frames.
+
+Firmware written for release 2.0 never writes 0x0C, so RANGE_IRQ_ENABLE
+stays 0 and no RANGE bit reaches ``irq``. That holds even for firmware that
+writes 0xFFFF to IRQ_ENABLE, which reads back 0x001F in both releases, and a
+clear of STATUS with 0x001F still brings ``irq`` to 0.
 
 Sample frames
 -------------
