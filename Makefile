@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/sic_chip.toml
 
-.PHONY: all ci ci-function bench mutants gate-edges gate-edges-selftest
+.PHONY: all ci ci-function ci-function-eco2 bench mutants gate-edges gate-edges-selftest
 
 all: place
 
@@ -37,6 +37,11 @@ gate-edges-selftest:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# Lock, design and bench of release 2.1's configuration, on the patched RTL
+# and testbench
+ci-function-eco2: eco2-sources
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/ci_function_eco2
+
 # Landing checks
-ci: model ci-function ci-flow ci-flow-selftest flow-early check-clock-gates check-clock-gates-selftest \
-	check-floorplan check-floorplan-selftest
+ci: model ci-function ci-function-eco2 eco2-validate eco2-start-check-selftest ci-flow ci-flow-selftest flow-early \
+	check-clock-gates check-clock-gates-selftest check-floorplan check-floorplan-selftest

@@ -16,6 +16,48 @@ inc = ["build/eco2/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=resets +case=long_history +cases=tests/cases/release_2_1 +watchdog_us=400000"]
 
+# Power of release 2.1 on the workload run of the bench, with no window, as
+# release 2.0 was measured
+[power]
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 49
+
+# ECO 2 on release 2.0's routed database
+# files.synth is the synthesis of the patched RTL, whose cones the ECO
+# copied, so equiv compares the ECO's layout with it.
+[files]
+synth = "build/eco2/flow/synth.v"
+odb = "build/eco2/flow/final.odb"
+gds = "build/eco2/flow/final.gds"
+
+# Release 2.0's layout as the start
+# The removed cells are the gates of release 2.0's read multiplexer and
+# interrupt term that drove only the changed registers, and the hold delay
+# cell on one of their nets; the ECO stage logs them. The added flops are
+# the twelve new registers on clk leaf nets.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pin_order", "pins", "outline", "placement", "clock_tree"]
+except = ["_45885_", "_45886_", "_45887_", "_45888_", "_45889_", "_45890_", "_45891_", "_45892_", "_45893_",
+    "_45894_", "_45895_", "_45896_", "_45897_", "_45898_", "_45899_", "_45901_", "_45903_", "_45904_", "_45905_",
+    "_45909_", "_45910_", "_45911_", "_45912_", "_45913_", "_45914_", "_45915_", "_45916_", "_45917_", "_45918_",
+    "_45919_", "_47040_", "_47041_", "_47042_", "_47043_", "_47044_", "hold28206",
+    "u_core.sequencer.range_set*", "u_core.u_spi_regs.reg_range*"]
+reason = "ECO 2 removes the 36 cells of release 2.0 that drove only the changed read value bits 3:0 and irq, and clocks its 12 new registers from clk leaf nets; every other cell, pin and clock sink of release 2.0 stays"
+
+# Cells added and nets rerouted within the estimate from the first synthesis
+# of the patched RTL (doc/eco2.rst)
+[[goal]]
+figure = "cells_added"
+max = 237
+
+[[goal]]
+figure = "nets_rerouted"
+max = 551
+
 [[mode]]
 name = "func"
 sdc = "flow/sdc/func.sdc"

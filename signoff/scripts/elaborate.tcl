@@ -15,7 +15,8 @@ read_liberty -lib $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 
 # Elaborate
-read_slang --top sic_chip {*}[lsort [glob rtl/*.sv]]
+set rtl_dir [expr {[info exists ::env(OWN_RTL_DIR)] ? $::env(OWN_RTL_DIR) : "rtl"}]
+read_slang --top sic_chip {*}[lsort [glob $rtl_dir/*.sv]]
 hierarchy -check -top sic_chip
 yosys proc
 opt_clean

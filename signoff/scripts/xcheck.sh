@@ -24,7 +24,7 @@ command -v vvp > /dev/null || fail "no vvp"
 # Collect the design
 case $view in
     rtl)
-        design=(rtl/*.sv)
+        design=("${OWN_RTL_DIR:-rtl}"/*.sv)
         ;;
     elaborated|netlist)
         [ -r "$netlist" ] || fail "no netlist $netlist"

@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+"""Route ECO 2's changed nets with every other wire of release 2.0 held"""
+
+import os
+import re
+import subprocess
+import sys
+
+start_odb = os.environ["ECO_START"]
+start_def = os.environ["ECO_START_DEF"]
+repaired_odb = os.environ["ECO_REPAIRED"]
+flow_out = os.environ["FLOW_OUT"]
+threads = os.environ.get("BACK_THREADS", "8")
+work = os.path.join(flow_out, "hold")
+report_dir = os.path.join(flow_out, "reports/back")
+os.makedirs(work, exist_ok=True)
+os.makedirs(report_dir, exist_ok=True)
+here = os.path.dirname(os.path.abspath(__file__))
+
+
+def log(text):
+    print(f"Hold route: {text}", flush=True)
+
+
+def openroad(name, script, python=False):
+    path = os.path.join(work, name)
+    with open(path, "w") as handle:
+        handle.write(script)
+    command = ["openroad", "-no_init", "-threads", threads, "-exit"]
+    if python:
+        command.insert(1, "-python")
+    log(f"openroad {path}, log {path}.log")
+    with open(path + ".log", "w") as output:
+        result = subprocess.run(command + [path], stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        sys.exit(f"Hold route: {path} failed, see {path}.log")
+
+
+# Write the repaired layout as DEF and list the nets that must be routed
+# A net is routed again when its pins differ from release 2.0's or one of
+# its cells is new, resized or moved. Every other net takes release 2.0's
+# wiring back.
+touched_file = os.path.join(work, "touched.txt")
+repaired_def = os.path.join(work, "repaired.def")
+openroad("export.py", f"""
+import odb
+from openroad import Design, Tech
+tech = Tech()
+design = Design(tech)
+design.readDb({repaired_odb!r})
+block = design.getBlock()
+start_db = odb.dbDatabase.create()
+odb.read_db(start_db, {start_odb!r})
+start = start_db.getChip().getBlock()
+cells = {{}}
+for inst in start.getInsts():
+    cells[inst.getName()] = (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
+def pins(net):
+    return sorted([i.getInst().getName() + "/" + i.getMTerm().getName() for i in net.getITerms()]
+                  + [b.getName() for b in net.getBTerms()])
+touched = []
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    old = start.findNet(net.getName())
+    changed = old is None or pins(old) != pins(net)
+    for iterm in net.getITerms():
+        if changed:
+            break
+        inst = iterm.getInst()
+        now = (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
+        changed = cells.get(inst.getName()) != now
+    if changed:
+        touched.append(net.getName())
+with open({touched_file!r}, "w") as handle:
+    handle.write("\\n".join(touched) + "\\n")
+print(f"Hold route: {{len(touched)}} nets to route")
+design.evalTclString("write_def {repaired_def}")
+""", python=True)
+with open(touched_file) as handle:
+    touched = set(line.strip() for line in handle if line.strip())
+log(f"{len(touched)} nets changed their pins or cells")
+
+
+# Split a DEF into its text around the NETS section and the nets' entries
+def read_nets(path):
+    with open(path) as handle:
+        text = handle.read()
+    begin = re.search(r"^NETS \d+ ;\n", text, re.M)
+    end = text.index("\nEND NETS", begin.end())
+    body = text[begin.end():end + 1]
+    entries = {}
+    order = []
+    for match in re.finditer(r"^    - (\S+) .*?;\s*$", body, re.M | re.S):
+        name = match.group(1)
+        entries[name] = match.group(0)
+        order.append(name)
+    if sum(len(entry) for entry in entries.values()) + len(order) < len(body) * 0.99:
+        sys.exit(f"Hold route: unparsed text in the NETS section of {path}")
+    return text[:begin.start()], text[end + 1:], order, entries
+
+
+def unrouted(entry):
+    index = entry.find("+ ROUTED")
+    if index < 0:
+        return entry
+    return entry[:index].rstrip() + " ;"
+
+
+def write_def(path, head, tail, order, entries):
+    with open(path, "w") as handle:
+        handle.write(head)
+        handle.write(f"NETS {len(order)} ;\n")
+        for name in order:
+            handle.write(entries[name].rstrip() + "\n")
+        handle.write(tail)
+
+
+head, tail, order, repaired = read_nets(repaired_def)
+_, _, _, released = read_nets(start_def)
+held = {}
+missing = 0
+for name in order:
+    if name in touched:
+        held[name] = unrouted(repaired[name])
+    elif name in released:
+        held[name] = released[name]
+    else:
+        missing += 1
+        held[name] = unrouted(repaired[name])
+        touched.add(name)
+if missing:
+    log(f"{missing} unchanged nets have no entry in release 2.0's DEF and are routed again")
+held_def = os.path.join(work, "held.def")
+write_def(held_def, head, tail, order, held)
+log(f"wrote {held_def}: {len(order) - len(touched)} nets with release 2.0's wires, {len(touched)} to route")
+
+# Route the changed nets around the held wires
+# In a session of its own, each held net becomes a special net whose wire
+# shapes are special wires, so the router keeps clear of them and changes
+# none of them.
+routed_def = os.path.join(work, "routed.def")
+openroad("route.py", f"""
+import odb
+from openroad import Design, Tech
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+tcl("source flow/scripts/setup.tcl")
+tcl("foreach lef $lef_files {{read_lef $lef}}")
+tcl("read_def {held_def}")
+tcl("set_thread_count {threads}")
+tcl("set_signal_layers")
+block = design.getBlock()
+touched = set(open({touched_file!r}).read().split())
+held = 0
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getName() in touched:
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+print(f"Hold route: {{held}} nets held as special wires")
+tcl("global_route -allow_congestion -verbose -congestion_report_file {report_dir}/5_5_hold_congestion.rpt")
+tcl("detailed_route -output_drc {report_dir}/5_5_drc.rpt -output_maze {report_dir}/5_5_maze.log "
+    "-drc_report_iter_step 10 -verbose 1")
+markers = int(tcl("detailed_route_num_drvs"))
+print(f"Hold route: detailed route ended with {{markers}} markers")
+if markers:
+    raise SystemExit(f"Hold route: {{markers}} router markers")
+tcl("write_def {routed_def}")
+""", python=True)
+
+# Splice the new wires into the held layout
+_, _, _, routed = read_nets(routed_def)
+final = dict(held)
+for name in touched:
+    if name not in routed or "+ ROUTED" not in routed[name]:
+        if "+ ROUTED" in repaired[name]:
+            sys.exit(f"Hold route: net {name} has no wire after the route")
+        continue
+    final[name] = routed[name]
+final_def = os.path.join(work, "final.def")
+write_def(final_def, head, tail, order, final)
+log(f"wrote {final_def}")
+
+# Read the spliced layout into the database that the final stage reads
+openroad("import.tcl", f"""
+source flow/scripts/setup.tcl
+set_thread_count {threads}
+foreach lef $lef_files {{
+    read_lef $lef
+}}
+read_def {final_def}
+set_signal_layers
+connect_supplies
+check_placement -verbose
+set antennas [check_antennas -report_file {report_dir}/5_5_antennas.txt]
+puts "Hold route: $antennas nets break the antenna rule"
+if {{$antennas > 0}} {{
+    error "$antennas nets break the antenna rule after the held route"
+}}
+write_db {flow_out}/5_5_eco.odb
+puts "Hold route: wrote {flow_out}/5_5_eco.odb"
+""")
+log("done")
