@@ -21,6 +21,7 @@ OP_SPI_READ = 0x04
 OP_RESET = 0x05
 OP_MARK = 0x06
 OP_WAIT_RESET_DONE = 0x07
+OP_CHECK_IRQ = 0x08
 OP_END = 0x0F
 
 # Periods of zero reference at the normalizer floor, their spacing and the
@@ -30,8 +31,20 @@ FLOOR_PERIODS = 34
 FLOOR_SPACING = 2200
 FLOOR_ERRORS = [32767, 32767, 32767, -32768, -32768, 32767, -32768, -32768]
 
+# Least spacing of on-time frames with a RANGE read and clear between them.
+# The SPI operations move the next frame by -65 to +188 cycles against
+# their nominal length, and the prediction may land 2,141 cycles after the
+# frame before.
+RANGE_SPACING = 2300
+
 # Nominal bench durations in SCLK cycles, used only to pad periods
-NOMINAL = {"spi_write": 66, "spi_read": 86, "wait_reset_done": 200}
+NOMINAL = {"spi_write": 66, "spi_read": 86, "wait_reset_done": 200,
+           "check_irq": model.CHECK_IRQ_CYCLES}
+
+CASES_DIRS = {
+    "2.0": os.path.join("tests", "cases"),
+    "2.1": os.path.join("tests", "cases", "release_2_1"),
+}
 
 
 def pack_reference(sample):
@@ -50,8 +63,9 @@ def pack_receive(values):
 class Stimulus:
     """Builds a list of port operations with a nominal SCLK time."""
 
-    def __init__(self, name):
+    def __init__(self, name, release="2.0"):
         self.name = name
+        self.release = release
         self.ops = []
         self.now = 0
         self.last_receive = None
@@ -86,8 +100,17 @@ class Stimulus:
         self.emit(("wait_reset_done",), NOMINAL["wait_reset_done"])
         self.last_receive = None
 
+    def check_irq(self):
+        self.emit(("check_irq",), NOMINAL["check_irq"])
+
     def end(self):
         self.emit(("end",), 0)
+
+    def finish(self):
+        """End the case; in release 2.1 RANGE is read first."""
+        if self.release == "2.1":
+            self.read(model.REG_RANGE)
+        self.end()
 
     def cycle(self, rx=None, ref=None):
         """rx and ref are (frame, data) or None."""
@@ -199,8 +222,16 @@ class Traffic:
 
 # Cases
 
-def case_workload():
-    stim = Stimulus("workload")
+def read_range(stim, offset=300):
+    """In release 2.1, read RANGE after the frame's entry is taken and clear it."""
+    if stim.release == "2.1":
+        stim.until(offset)
+        stim.read(model.REG_RANGE)
+        stim.write(model.REG_RANGE, 0x000F)
+
+
+def case_workload(release="2.0"):
+    stim = Stimulus("workload", release)
     traffic = Traffic(101, direct_gain=0.8, noise=6.0)
     stim.reset()
     stim.idle(16)
@@ -217,12 +248,12 @@ def case_workload():
             stim.read(model.REG_TAP_COUNT)
             stim.read(model.REG_PASS_COUNT)
     stim.idle(400)
-    stim.end()
+    stim.finish()
     return stim
 
 
-def case_rst_first_spi():
-    stim = Stimulus("rst_first_spi")
+def case_rst_first_spi(release="2.0"):
+    stim = Stimulus("rst_first_spi", release)
     traffic = Traffic(202)
     stim.reset()
     stim.write(model.REG_STEP, 0x1234)
@@ -279,12 +310,12 @@ def case_rst_first_spi():
         stim.write(model.REG_STEP, 0x4000 + period)
         stim.read(model.REG_STEP)
     stim.idle(200)
-    stim.end()
+    stim.finish()
     return stim
 
 
-def case_late_frames():
-    stim = Stimulus("late_frames")
+def case_late_frames(release="2.0"):
+    stim = Stimulus("late_frames", release)
     traffic = Traffic(303)
     stim.reset()
     stim.idle(4)
@@ -314,12 +345,12 @@ def case_late_frames():
             stim.read(model.REG_STATUS)
     stim.idle(300)
     stim.read(model.REG_STATUS)
-    stim.end()
+    stim.finish()
     return stim
 
 
-def case_missing_doubled():
-    stim = Stimulus("missing_doubled")
+def case_missing_doubled(release="2.0"):
+    stim = Stimulus("missing_doubled", release)
     traffic = Traffic(404)
     stim.reset()
     stim.idle(20)
@@ -361,12 +392,12 @@ def case_missing_doubled():
     stim.idle(300)
     stim.write(model.REG_STATUS, 0x001F)
     stim.read(model.REG_STATUS)
-    stim.end()
+    stim.finish()
     return stim
 
 
-def case_freeze_regs():
-    stim = Stimulus("freeze_regs")
+def case_freeze_regs(release="2.0"):
+    stim = Stimulus("freeze_regs", release)
     traffic = Traffic(505, direct_gain=0.9)
     stim.reset()
     stim.idle(20)
@@ -392,12 +423,12 @@ def case_freeze_regs():
             for address, _ in writes[period]:
                 stim.read(address)
     stim.idle(300)
-    stim.end()
+    stim.finish()
     return stim
 
 
-def case_saturation():
-    stim = Stimulus("saturation")
+def case_saturation(release="2.0"):
+    stim = Stimulus("saturation", release)
     stim.reset()
     stim.idle(20)
     stim.write(model.REG_STEP, 0xFFFF)
@@ -413,6 +444,7 @@ def case_saturation():
     for period, (reference, received) in enumerate(plan):
         stim.mark()
         stim.transfer(received, [reference], after=None if period == 0 else PERIOD)
+        read_range(stim)
         if period == 3:
             stim.until(800)
             stim.write(model.REG_FREEZE, 0x000F)
@@ -441,15 +473,16 @@ def case_saturation():
             # allow for the memory clear before the first pass set
             after = PERIOD
         else:
-            after = FLOOR_SPACING
+            after = RANGE_SPACING if release == "2.1" else FLOOR_SPACING
         stim.transfer(received, [reference], after=after)
+        read_range(stim)
     stim.idle(300)
-    stim.end()
+    stim.finish()
     return stim
 
 
-def case_aborts():
-    stim = Stimulus("aborts")
+def case_aborts(release="2.0"):
+    stim = Stimulus("aborts", release)
     traffic = Traffic(606)
     stim.reset()
     stim.idle(20)
@@ -514,12 +547,12 @@ def case_aborts():
     stim.until(600)
     stim.read(model.REG_STATUS)
     stim.idle(200)
-    stim.end()
+    stim.finish()
     return stim
 
 
-def case_resets():
-    stim = Stimulus("resets")
+def case_resets(release="2.0"):
+    stim = Stimulus("resets", release)
     traffic = Traffic(707)
     stim.reset()
     stim.idle(20)
@@ -607,7 +640,238 @@ def case_resets():
     stim.until(2400)
     stim.read(model.REG_PASS_COUNT)
     stim.read(model.REG_STATUS)
-    stim.end()
+    stim.finish()
+    return stim
+
+
+# Release 2.1 cases
+
+RANGE_REFERENCE = (1000, -700)
+
+
+def case_range_registers(release="2.1"):
+    stim = Stimulus("range_registers", release)
+    stim.reset()
+    stim.idle(16)
+
+    # STEP at 0 keeps every coefficient at zero, so each output equals d
+    stim.write(model.REG_STEP, 0x0000)
+
+    # reset values, REVISION and the field widths
+    for address in (model.REG_REVISION, model.REG_RANGE, model.REG_RANGE_IRQ_ENABLE,
+                    model.REG_STATUS, model.REG_IRQ_ENABLE):
+        stim.read(address)
+    stim.check_irq()
+    stim.write(model.REG_REVISION, 0xFFFF)
+    stim.read(model.REG_REVISION)
+    stim.write(model.REG_REVISION, 0x0000)
+    stim.read(model.REG_REVISION)
+    stim.write(model.REG_RANGE_IRQ_ENABLE, 0xFFFF)
+    stim.read(model.REG_RANGE_IRQ_ENABLE)
+    stim.write(model.REG_RANGE_IRQ_ENABLE, 0xFFF0)
+    stim.read(model.REG_RANGE_IRQ_ENABLE)
+    stim.write(model.REG_IRQ_ENABLE, 0xFFEA)
+    stim.read(model.REG_IRQ_ENABLE)
+    stim.write(model.REG_RANGE, 0xFFFF)
+    stim.read(model.REG_RANGE)
+    stim.idle(20)
+
+    # primed frame with a rail in every channel
+    stim.mark()
+    stim.transfer([32767, 100, -200, -32768, -32768, 300, 400, 32767], [RANGE_REFERENCE])
+    stim.until(300)
+    stim.read(model.REG_RANGE)
+    stim.read(model.REG_STATUS)
+    stim.check_irq()
+
+    # clear single bits; zeros and bits 15:4 clear nothing
+    for data in (0x0001, 0x0000, 0xFFF0, 0x0004):
+        stim.write(model.REG_RANGE, data)
+        stim.read(model.REG_RANGE)
+
+    # enable each way, then drop irq by disabling and by clearing
+    for enable in (0x0001, 0x0002, 0x0000, 0x0008):
+        stim.write(model.REG_RANGE_IRQ_ENABLE, enable)
+        stim.check_irq()
+    for data in (0x0002, 0x0008):
+        stim.write(model.REG_RANGE, data)
+        stim.read(model.REG_RANGE)
+        stim.check_irq()
+
+    # on-time frame: only channel 3 returns to a rail, channels 0 and 1 stop one LSB inside
+    stim.mark()
+    stim.transfer([32766, 0, 5, -32767, 0, 0, -32768, 0], [RANGE_REFERENCE], after=PERIOD)
+    stim.until(300)
+    stim.read(model.REG_RANGE)
+    stim.check_irq()
+
+    # late frame without a reference and a rail in channel 2
+    stim.mark()
+    stim.transfer([0, 0, 0, 0, 0, 32767, 0, 0], [], after=1200)
+    stim.until(1500)
+    stim.read(model.REG_RANGE)
+    stim.read(model.REG_STATUS)
+    stim.check_irq()
+    stim.write(model.REG_RANGE, 0x0008)
+    stim.read(model.REG_RANGE)
+    stim.check_irq()
+    stim.write(model.REG_STATUS, 0x001F)
+    stim.check_irq()
+    stim.write(model.REG_RANGE_IRQ_ENABLE, 0x0004)
+    stim.check_irq()
+
+    # RESET bits keep the register file
+    stim.mark()
+    stim.write(model.REG_RESET, 0x0003)
+    stim.wait_reset_done()
+    for address in (model.REG_RANGE, model.REG_RANGE_IRQ_ENABLE, model.REG_IRQ_ENABLE,
+                    model.REG_STATUS):
+        stim.read(address)
+    stim.check_irq()
+
+    # rst_n clears RANGE and RANGE_IRQ_ENABLE
+    stim.mark()
+    stim.reset(8)
+    stim.idle(4)
+    for address in (model.REG_RANGE, model.REG_RANGE_IRQ_ENABLE, model.REG_REVISION):
+        stim.read(address)
+    stim.check_irq()
+    stim.transfer([0, -32768, 0, 0, 0, 0, 0, 0], [RANGE_REFERENCE])
+    stim.until(400)
+    stim.read(model.REG_RANGE)
+    stim.check_irq()
+    stim.idle(100)
+    stim.finish()
+    return stim
+
+
+def case_range_legacy_firmware(release="2.1"):
+    stim = Stimulus("range_legacy_firmware", release)
+    stim.reset()
+    stim.idle(16)
+    stim.write(model.REG_STEP, 0x0000)
+
+    # release 2.0 firmware enables every bit of IRQ_ENABLE
+    stim.write(model.REG_IRQ_ENABLE, 0xFFFF)
+    stim.read(model.REG_IRQ_ENABLE)
+    stim.read(model.REG_RANGE_IRQ_ENABLE)
+    stim.idle(20)
+    stim.mark()
+    stim.transfer([1000, -1000, 2000, -2000, 3000, -3000, 4000, -4000], [RANGE_REFERENCE])
+
+    # full scale in a frame without a reference, so MISSING raises irq
+    stim.mark()
+    stim.transfer([-500, 600, 700, -800, 32767, 900, -1000, 1100], [], after=PERIOD)
+    stim.until(300)
+    stim.check_irq()
+    stim.read(model.REG_STATUS)
+    stim.read(model.REG_RANGE)
+    stim.write(model.REG_STATUS, 0x001F)
+    stim.check_irq()
+    stim.read(model.REG_STATUS)
+    stim.read(model.REG_IRQ_ENABLE)
+    stim.read(model.REG_RANGE)
+    stim.read(model.REG_RANGE_IRQ_ENABLE)
+
+    # full scale in every channel
+    stim.mark()
+    stim.transfer([32767, 0, 0, -32768, -32768, 0, 0, 32767], [RANGE_REFERENCE], after=PERIOD)
+    stim.until(300)
+    stim.check_irq()
+    stim.read(model.REG_RANGE)
+    stim.idle(100)
+    stim.finish()
+    return stim
+
+
+def prediction_after(stim):
+    """Prediction that an on-time frame after the stimulus so far takes."""
+    chip = model.SicChip(2, release=stim.release)
+    chip.run(stim.ops + [("idle", 2 * PERIOD), ("end",)])
+    return chip.predictions[chip.frames[-1]["serial"]]
+
+
+def rail_frame(stim, conditions, minimum=1000):
+    """Receive values that meet each condition in its own channel under the
+    next frame's prediction. A condition maps a prediction part y to d, or
+    gives None where y does not suit it."""
+    predictions = prediction_after(stim)
+
+    def assign(index, used):
+        if index == len(conditions):
+            return []
+        for channel in range(model.CHANNELS):
+            if channel in used:
+                continue
+            for part in range(2):
+                y = predictions[channel][part]
+                d = conditions[index](y) if abs(y) >= minimum else None
+                if d is None or not model.OUT_MIN <= d <= model.OUT_MAX:
+                    continue
+                rest = assign(index + 1, used | {channel})
+                if rest is not None:
+                    return [(channel, part, d)] + rest
+        return None
+
+    plan = assign(0, frozenset())
+    if plan is None:
+        raise model.CaseError(f"{stim.name}: no channel assignment for predictions {predictions}")
+    received = []
+    for channel in range(model.CHANNELS):
+        for part in range(2):
+            # cancel the other part, so that only the chosen one can reach a rail
+            received.append(model.clamp(predictions[channel][part], -30000, 30000))
+    for channel, part, d in plan:
+        received[2 * channel + part] = d
+    return received
+
+
+def case_range_rails(release="2.1"):
+    stim = Stimulus("range_rails", release)
+    stim.reset()
+    stim.idle(20)
+    stim.write(model.REG_STEP, 0x8000)
+    stim.idle(20)
+
+    # primed frame: each rail, and one LSB inside each
+    stim.mark()
+    stim.transfer([1200, 32767, -32768, -900, 32766, 500, -700, -32767], [RANGE_REFERENCE])
+    read_range(stim)
+
+    # zero prediction of an on-time frame; the errors train signed predictions
+    stim.mark()
+    stim.transfer([12000, -9000, -12000, 9000, 12000, 9000, -12000, -9000], [RANGE_REFERENCE],
+                  after=PERIOD)
+    read_range(stim)
+
+    # d at a rail under predictions of the same and of the opposite sign
+    stim.mark()
+    received = rail_frame(stim, [
+        lambda y: model.OUT_MAX if y > 0 else None,
+        lambda y: model.OUT_MAX if y < 0 else None,
+        lambda y: model.OUT_MIN if y < 0 else None,
+        lambda y: model.OUT_MIN if y > 0 else None,
+    ])
+    stim.transfer(received, [RANGE_REFERENCE], after=RANGE_SPACING)
+    read_range(stim)
+
+    # differences that reach each rail exactly, and stop one LSB inside
+    stim.mark()
+    received = rail_frame(stim, [
+        lambda y: model.OUT_MAX + y if y < 0 else None,
+        lambda y: model.OUT_MIN + y if y > 0 else None,
+        lambda y: model.OUT_MAX - 1 + y if y < 0 else None,
+        lambda y: model.OUT_MIN + 1 + y if y > 0 else None,
+    ])
+    stim.transfer(received, [RANGE_REFERENCE], after=RANGE_SPACING)
+    read_range(stim)
+
+    # late frame: each rail, and one LSB inside each
+    stim.mark()
+    stim.transfer([700, 32766, -32767, 800, -32768, 900, -1000, 32767], [RANGE_REFERENCE], after=1200)
+    read_range(stim, 1500)
+    stim.until(2400)
+    stim.finish()
     return stim
 
 
@@ -626,8 +890,8 @@ LONG_SPACING = 2200
 ENGINE_TAPS = model.TAPS // 2
 
 
-def case_long_history():
-    stim = Stimulus("long_history")
+def case_long_history(release="2.0"):
+    stim = Stimulus("long_history", release)
     traffic = Traffic(909, direct_gain=0.5, noise=9000.0, count=LONG_FRAMES)
     stim.reset()
     stim.idle(20)
@@ -649,7 +913,7 @@ def case_long_history():
     stim.read(model.REG_PASS_COUNT)
     stim.read(model.REG_STATUS)
     stim.idle(100)
-    stim.end()
+    stim.finish()
     return stim
 
 
@@ -668,6 +932,20 @@ CASES = {
     "aborts": case_aborts,
     "resets": case_resets,
 }
+
+RANGE_CASES = {
+    "range_registers": case_range_registers,
+    "range_legacy_firmware": case_range_legacy_firmware,
+    "range_rails": case_range_rails,
+}
+
+
+def case_names(release):
+    """Every case of a release, the extra bench's last."""
+    names = list(CASES)
+    if release == "2.1":
+        names += list(RANGE_CASES)
+    return names + list(LONG_CASES)
 
 
 # Output files
@@ -690,17 +968,21 @@ def encode_op(op):
         return (OP_MARK << 56) | op[1]
     if kind == "wait_reset_done":
         return OP_WAIT_RESET_DONE << 56
+    if kind == "check_irq":
+        raise AssertionError("irq checks are encoded with their level")
     if kind == "end":
         return OP_END << 56
     raise AssertionError(kind)
 
 
-def encode_stimulus(ops, reads):
+def encode_stimulus(ops, reads, levels=None):
     lines = [HEADER]
     for index, op in enumerate(ops):
         if op[0] == "spi_read":
             address, mask = op[1], op[2]
             word = (OP_SPI_READ << 56) | (mask << 32) | (address << 16) | (reads[index] & mask)
+        elif op[0] == "check_irq":
+            word = (OP_CHECK_IRQ << 56) | levels[index]
         else:
             word = encode_op(op)
         lines.append(f"{word:016x}")
@@ -717,15 +999,62 @@ def encode_outputs(outputs):
     return "\n".join(lines) + "\n"
 
 
-def build(name):
-    stim = {**CASES, **LONG_CASES}[name]()
-    chip = model.SicChip(engines=2)
+def check_range_rails(chip):
+    """The rail conditions that case range_rails must reach, each with its
+    RANGE outcome."""
+    seen = set()
+    for frame in chip.frames:
+        flags = frame["flags"]
+        for channel in range(model.CHANNELS):
+            for part in range(2):
+                d = frame["received"][2 * channel + part]
+                y = frame["prediction"][channel][part]
+                e = frame["output"][channel][part]
+                if flags["primed"]:
+                    kind = "primed"
+                elif flags["late"]:
+                    kind = "late"
+                elif y == 0:
+                    continue
+                elif d in (model.OUT_MIN, model.OUT_MAX):
+                    kind = "same sign" if (d > 0) == (y > 0) else "opposite sign"
+                else:
+                    kind = "predicted"
+                rail = e if e in (model.OUT_MIN, model.OUT_MAX) else None
+                inside = e in (model.OUT_MIN + 1, model.OUT_MAX - 1)
+                if d in (model.OUT_MIN, model.OUT_MAX):
+                    seen.add((kind, d, rail is not None))
+                elif rail is not None:
+                    seen.add((kind, rail, True))
+                elif inside:
+                    seen.add((kind, e, False))
+    top, bottom = model.OUT_MAX, model.OUT_MIN
+    wanted = {("same sign", top, False), ("same sign", bottom, False),
+              ("opposite sign", top, True), ("opposite sign", bottom, True)}
+    for kind in ("primed", "late", "predicted"):
+        wanted |= {(kind, top, True), (kind, bottom, True),
+                   (kind, top - 1, False), (kind, bottom + 1, False)}
+    missing = wanted - seen
+    if missing:
+        raise SystemExit(f"gen_vectors: case range_rails misses {sorted(missing)}")
+
+
+def build(name, release="2.0"):
+    cases = {**CASES, **LONG_CASES}
+    if release == "2.1":
+        cases.update(RANGE_CASES)
+    if name not in cases:
+        raise SystemExit(f"gen_vectors: release {release} has no case {name}")
+    stim = cases[name](release)
+    chip = model.SicChip(engines=2, release=release)
     try:
         outputs, reads = chip.run(stim.ops)
     except model.AmbiguousTiming as error:
         raise SystemExit(f"gen_vectors: case {name} is ambiguous: {error}")
     except model.CaseError as error:
         raise SystemExit(f"gen_vectors: case {name} is not valid: {error}")
+    if name == "range_rails":
+        check_range_rails(chip)
     if name == "saturation":
         stats = chip.stats
         for key in ("coeff_saturations", "pred_saturations", "out_saturations"):
@@ -763,18 +1092,23 @@ def summary(name, stim, chip, outputs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("cases", nargs="*", default=list(CASES) + list(LONG_CASES),
-                        help="cases to write (default: every case of the sign-off bench "
+    parser = argparse.ArgumentParser(description="Testbench vector generator")
+    parser.add_argument("--release", choices=model.RELEASES, default="2.0",
+                        help="register map and stimulus format (default 2.0)")
+    parser.add_argument("--out", help="folder to write (default: the release's folder under tests/cases)")
+    parser.add_argument("cases", nargs="*",
+                        help="cases to write (default: every case of the release's sign-off bench "
                              "and of its extra bench)")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
-    for name in args.cases:
-        stim, chip, outputs, reads = build(name)
-        with open(os.path.join(args.out, f"{name}.stim.hex"), "w") as handle:
-            handle.write(encode_stimulus(stim.ops, reads))
-        with open(os.path.join(args.out, f"{name}.out.hex"), "w") as handle:
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+    out = os.path.normpath(args.out or os.path.join(root, CASES_DIRS[args.release]))
+    os.makedirs(out, exist_ok=True)
+    print(f"gen_vectors: release {args.release} into {out}", flush=True)
+    for name in args.cases or case_names(args.release):
+        stim, chip, outputs, reads = build(name, args.release)
+        with open(os.path.join(out, f"{name}.stim.hex"), "w") as handle:
+            handle.write(encode_stimulus(stim.ops, reads, chip.irq_levels))
+        with open(os.path.join(out, f"{name}.out.hex"), "w") as handle:
             handle.write(encode_outputs(outputs))
         print(summary(name, stim, chip, outputs), flush=True)
 

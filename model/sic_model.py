@@ -27,6 +27,12 @@ REG_IRQ_ENABLE = 0x06
 REG_RESET = 0x07
 REG_PASS_COUNT = 0x08
 REG_TAP_COUNT = 0x09
+REG_REVISION = 0x0A
+REG_RANGE = 0x0B
+REG_RANGE_IRQ_ENABLE = 0x0C
+
+RELEASES = ("2.0", "2.1")
+REVISION_VALUE = 0x0001
 
 STATUS_LATE = 1 << 0
 STATUS_MISSING = 1 << 1
@@ -44,6 +50,15 @@ RESET_VALUES = {
     REG_RESET: 0x0000,
 }
 
+# Registers that release 2.1 adds to the register file
+RANGE_RESET_VALUES = {
+    REG_RANGE: 0x0000,
+    REG_RANGE_IRQ_ENABLE: 0x0000,
+}
+
+# Idle sclk cycles of CHECK_IRQ before irq is sampled
+CHECK_IRQ_CYCLES = 8
+
 FRAME_FIFO_DEPTH = 4
 PREDICTION_FIFO_DEPTH = 4
 
@@ -52,22 +67,30 @@ class Variant:
     """Arithmetic switches for the model tests; the chip is Variant()."""
 
     def __init__(self, normalizer="max", dither="pair", prediction="updated",
-                 primed="zero", broken="discard"):
+                 primed="zero", broken="discard", range_event="output",
+                 range_reset="rst_n", range_enable="register"):
         assert normalizer in ("max", "pg")
         assert dither in ("pair", "full", "none")
         assert prediction in ("updated", "old")
         assert primed in ("zero", "step")
         assert broken in ("discard", "count")
+        assert range_event in ("output", "clip")
+        assert range_reset in ("rst_n", "bits")
+        assert range_enable in ("register", "status_bit5")
         self.normalizer = normalizer
         self.dither = dither
         self.prediction = prediction
         self.primed = primed
         self.broken = broken
+        self.range_event = range_event
+        self.range_reset = range_reset
+        self.range_enable = range_enable
 
     def __repr__(self):
         return (f"Variant(normalizer={self.normalizer!r}, dither={self.dither!r}, "
                 f"prediction={self.prediction!r}, primed={self.primed!r}, "
-                f"broken={self.broken!r})")
+                f"broken={self.broken!r}, range_event={self.range_event!r}, "
+                f"range_reset={self.range_reset!r}, range_enable={self.range_enable!r})")
 
 
 CHIP = Variant()
@@ -418,19 +441,23 @@ class Timing:
         self.margin = 4
         self.reset_margin = 8
         self.output_cycles = 20
+        # RANGE, and irq from STATUS or RANGE, follow the take by at most 3 clk cycles
+        self.flag_lag = (0, 1)
 
 
 # Chip
 
 class Entry:
-    def __init__(self, number, serial, errors, sample, flags, arrival):
+    def __init__(self, number, serial, errors, sample, flags, arrival, clipped=0):
         self.number = number
         self.serial = serial
         self.errors = errors
         self.sample = sample
         self.flags = flags
         self.arrival = arrival
+        self.clipped = clipped
         self.start = None
+        self.flag_times = None
         self.end = None
         self.landing = None
         self.send = True
@@ -449,6 +476,15 @@ class Entry:
             bits |= STATUS_ABORT
         if flags["overrun"]:
             bits |= STATUS_OVERRUN
+        return bits
+
+    def range_bits(self, variant):
+        if variant.range_event == "clip":
+            return self.clipped
+        bits = 0
+        for channel, pair in enumerate(self.errors):
+            if any(value in (OUT_MIN, OUT_MAX) for value in pair):
+                bits |= 1 << channel
         return bits
 
 
@@ -512,10 +548,13 @@ class SicChip:
     Operations: ('idle', n), ('cycle', rx_frame, rx_valid, rx_data,
     ref_frame, ref_valid, ref_data), ('spi_write', address, data),
     ('spi_read', address, mask), ('reset', n), ('mark', id),
-    ('wait_reset_done',), ('end',).
+    ('wait_reset_done',), ('end',), and in release 2.1 ('check_irq',).
     """
 
-    def __init__(self, engines=2, variant=CHIP, timing=None):
+    def __init__(self, engines=2, variant=CHIP, timing=None, release="2.0"):
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}")
+        self.release = release
         self.engines = engines
         self.core = SicCore(engines, variant)
         self.timing = timing or Timing(engines)
@@ -625,6 +664,11 @@ class SicChip:
                     ref_parser.reset()
                     last_rx_start = None
                 now = time.plus(done, 0, time.variable(*timing.wait_tail))
+            elif kind == "check_irq":
+                if self.release == "2.0":
+                    raise CaseError(f"op {index}: release 2.0 has no CHECK_IRQ")
+                now = time.plus(now, CHECK_IRQ_CYCLES)
+                events.append(("irq", now, index))
             elif kind == "end":
                 events.append(("end", now))
                 break
@@ -638,6 +682,8 @@ class SicChip:
 
     def _reset_registers(self):
         self.registers = dict(RESET_VALUES)
+        if self.release == "2.1":
+            self.registers.update(RANGE_RESET_VALUES)
 
     def _write(self, address, data):
         data &= 0xFFFF
@@ -652,7 +698,12 @@ class SicChip:
         elif address == REG_STATUS:
             self.registers[REG_STATUS] &= ~data & 0x1F
         elif address == REG_IRQ_ENABLE:
-            self.registers[REG_IRQ_ENABLE] = data & 0x1F
+            width = 0x3F if self.core.variant.range_enable == "status_bit5" else 0x1F
+            self.registers[REG_IRQ_ENABLE] = data & width
+        elif self.release == "2.1" and address == REG_RANGE:
+            self.registers[REG_RANGE] &= ~data & 0xF
+        elif self.release == "2.1" and address == REG_RANGE_IRQ_ENABLE:
+            self.registers[REG_RANGE_IRQ_ENABLE] = data & 0xF
 
     def _read(self, address):
         if address == REG_ID:
@@ -663,7 +714,23 @@ class SicChip:
             return self.pass_count & 0xFFFF
         if address == REG_TAP_COUNT:
             return self.tap_count
+        if self.release == "2.1" and address == REG_REVISION:
+            return REVISION_VALUE
         return 0
+
+    def _range_bits(self, entry):
+        if self.release == "2.0":
+            return 0
+        return entry.range_bits(self.core.variant)
+
+    def _irq(self):
+        registers = self.registers
+        level = registers[REG_STATUS] & registers[REG_IRQ_ENABLE] & 0x1F
+        if self.release == "2.1":
+            level |= registers[REG_RANGE] & registers[REG_RANGE_IRQ_ENABLE]
+            if self.core.variant.range_enable == "status_bit5" and registers[REG_IRQ_ENABLE] & 0x20:
+                level |= registers[REG_RANGE]
+        return 1 if level else 0
 
     # CLK side
 
@@ -692,10 +759,13 @@ class SicChip:
         registers = self.registers
         flags = entry.flags
         registers[REG_STATUS] |= entry.status_bits()
+        if self.release == "2.1":
+            registers[REG_RANGE] |= self._range_bits(entry)
         zero_step = flags["late"] or (flags["primed"] and self.core.variant.primed == "zero")
         entry.predictions = self.core.pass_set(
             entry.errors, entry.sample, registers[REG_STEP], registers[REG_GAIN_FLOOR],
             registers[REG_DITHER_THRESHOLD], registers[REG_FREEZE], zero_step)
+        self.predictions[entry.serial] = entry.predictions
         self.log.append(("start", entry.serial, dict(registers), zero_step))
 
     def _finish(self, entry):
@@ -719,15 +789,31 @@ class SicChip:
         time = self.time
         margin = timing.reset_margin if kind == "reset" else timing.margin
         touches = {
-            "start": kind in ("rx", "config", "status", "reset"),
+            "start": kind in ("rx", "config", "status", "reset", "range", "irq"),
             "end": kind in ("count", "reset"),
             "landing": kind in ("rx", "reset"),
         }
 
+        # A STATUS, RANGE or irq access depends only on entries that set its bits
+        def relevant(entry):
+            if kind == "status":
+                return entry.status_bits()
+            if kind == "range":
+                return self._range_bits(entry)
+            if kind == "irq":
+                return entry.status_bits() | self._range_bits(entry)
+            return True
+
+        # RANGE and irq follow the take, so their accesses are ordered with the later time
+        def start_times(entry):
+            if kind in ("range", "irq") and relevant(entry):
+                return entry.flag_times
+            return entry.start
+
         def check(occasion, times, label, entry=None):
             if not touches[occasion]:
                 return
-            if occasion == "start" and kind == "status" and not entry.status_bits():
+            if occasion == "start" and not relevant(entry):
                 return
             if time.order(times, at, margin) != "after":
                 raise AmbiguousTiming(
@@ -738,7 +824,7 @@ class SicChip:
             if self.running is not None:
                 occasion, times = "end", self.running.end
             elif self.pending:
-                occasion, times = "start", self.pending[0].start
+                occasion, times = "start", start_times(self.pending[0])
             else:
                 break
             order = time.order(times, at, margin)
@@ -758,7 +844,7 @@ class SicChip:
                 check("landing", self.running.landing,
                       f"prediction of pass set {self.running.serial}")
         for entry in self.pending:
-            check("start", entry.start, f"start of pass set {entry.serial}", entry)
+            check("start", start_times(entry), f"start of pass set {entry.serial}", entry)
             check("end", entry.end, f"end of pass set {entry.serial}")
             check("landing", entry.landing, f"prediction of pass set {entry.serial}")
 
@@ -784,6 +870,8 @@ class SicChip:
         time = self.time
         start = time.latest(self.last_end, entry.arrival, self.clear_end)
         entry.start = start
+        if self.release == "2.1":
+            entry.flag_times = time.shift(start, 0, time.variable(*timing.flag_lag))
         entry.end = time.shift(start, 0, time.variable(*timing.pass_set))
         entry.landing = time.shift(entry.end, 0, time.variable(*timing.prediction_crossing))
         self.last_end = entry.end
@@ -822,25 +910,28 @@ class SicChip:
             values = [(0, 0)] * CHANNELS
 
         errors = []
+        clipped = 0
         for channel in range(CHANNELS):
             pair = []
             for part in range(2):
                 difference = received[2 * channel + part] - values[channel][part]
                 if not OUT_MIN <= difference <= OUT_MAX:
                     self.stats["out_saturations"] += 1
+                    clipped |= 1 << channel
                 pair.append(clamp(difference, OUT_MIN, OUT_MAX))
             errors.append(tuple(pair))
         self.outputs.append(errors)
         self.frames.append({"serial": serial, "op": op_index, "number": self.number,
                             "flags": dict(flags), "received": received,
-                            "prediction": values, "output": errors, "sample": sample})
+                            "prediction": values, "output": errors, "sample": sample,
+                            "clipped": clipped})
 
         if len(self.pending) >= FRAME_FIFO_DEPTH:
             self.overrun_pending = True
             self.frames[-1]["dropped"] = True
         else:
             arrival = [time.plus(at[0], 0, time.variable(*timing.entry_crossing))]
-            entry = Entry(self.number, serial, errors, sample, flags, arrival)
+            entry = Entry(self.number, serial, errors, sample, flags, arrival, clipped)
             self._schedule(entry)
             self.pending.append(entry)
             self.outstanding += 1
@@ -868,8 +959,11 @@ class SicChip:
         self.outputs = []
         self.frames = []
         self.reads = {}
+        self.irq_levels = {}
+        self.predictions = {}
         self.stats = {"out_saturations": 0}
         self.last_receive = None
+        self.last_write = None
 
         for event in events:
             kind = event[0]
@@ -895,14 +989,30 @@ class SicChip:
                 address = event[2]
                 category = "config" if address in (REG_STEP, REG_GAIN_FLOOR, REG_DITHER_THRESHOLD,
                                                    REG_FREEZE, REG_STATUS) else "other"
+                if self.release == "2.1" and address == REG_RANGE:
+                    category = "range"
                 self._advance(at, category, f"write of 0x{address:02x}")
                 self._write(address, event[3])
+                self.last_write = at
             elif kind == "read":
                 address = event[2]
                 category = {REG_STATUS: "status", REG_PASS_COUNT: "count",
                             REG_TAP_COUNT: "count"}.get(address, "other")
+                if self.release == "2.1" and address == REG_RANGE:
+                    category = "range"
                 self._advance(at, category, f"read of 0x{address:02x} at op {event[3]}")
                 self.reads[event[3]] = self._read(address)
+            elif kind == "irq":
+                what = f"irq check at op {event[2]}"
+                self._advance(at, "irq", what)
+                if self.last_write is not None:
+                    # irq follows a register write by one clk cycle
+                    follows = time.shift(self.last_write, 1)
+                    if time.order(follows, at, timing.margin) != "before":
+                        raise AmbiguousTiming(
+                            f"register write at {time.describe(self.last_write)} is not clearly "
+                            f"ordered with {what} at {time.describe(at)}")
+                self.irq_levels[event[2]] = self._irq()
             elif kind == "rstn":
                 release = event[2]
                 self._advance(at, "reset", "rst_n")
@@ -925,6 +1035,8 @@ class SicChip:
                 if bits & 2:
                     self._clear_sclk()
                 self._clear_fifos()
+                if self.release == "2.1" and self.core.variant.range_reset == "bits":
+                    self.registers.update(RANGE_RESET_VALUES)
         else:
             raise CaseError("no END event")
 

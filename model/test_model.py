@@ -17,6 +17,7 @@ import gen_vectors  # noqa: E402
 
 ROOT = os.path.dirname(HERE)
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
+CASES_DIRS = {release: os.path.join(ROOT, folder) for release, folder in gen_vectors.CASES_DIRS.items()}
 SCRATCH = os.path.join(ROOT, "build", "model")
 
 # Arithmetic written tap by tap, independent of the vectorized core
@@ -468,21 +469,179 @@ def exact_timing():
     return timing
 
 
-def test_vectors_current(cases_dir=CASES_DIR):
+def test_vectors_current(release="2.0", cases_dir=None):
+    cases_dir = cases_dir or CASES_DIRS[release]
     scratch = tempfile.mkdtemp(prefix="cases_", dir=SCRATCH)
     stale = []
-    for name in {**gen_vectors.CASES, **gen_vectors.LONG_CASES}:
-        stim, chip, outputs, reads = gen_vectors.build(name)
-        for suffix, text in (("stim.hex", gen_vectors.encode_stimulus(stim.ops, reads)),
+    written = set()
+    for name in gen_vectors.case_names(release):
+        stim, chip, outputs, reads = gen_vectors.build(name, release)
+        for suffix, text in (("stim.hex", gen_vectors.encode_stimulus(stim.ops, reads, chip.irq_levels)),
                              ("out.hex", gen_vectors.encode_outputs(outputs))):
             path = os.path.join(scratch, f"{name}.{suffix}")
             with open(path, "w") as handle:
                 handle.write(text)
+            written.add(f"{name}.{suffix}")
             committed = os.path.join(cases_dir, f"{name}.{suffix}")
             if not os.path.exists(committed) or not filecmp.cmp(path, committed, shallow=False):
                 stale.append(f"{name}.{suffix}")
-    return not stale, ("every case matches the generator" if not stale
-                       else "stale or missing: " + ", ".join(stale))
+    extra = sorted(name for name in os.listdir(cases_dir) if name.endswith(".hex") and name not in written)
+    detail = f"{len(written)} files of release {release} in {os.path.relpath(cases_dir, ROOT)}"
+    if stale:
+        detail += "; stale or missing: " + ", ".join(stale)
+    if extra:
+        detail += "; not written by the generator: " + ", ".join(extra)
+    return not stale and not extra, detail
+
+
+# Release 2.1 registers
+
+
+def range_bits(output):
+    bits = 0
+    for channel, pair in enumerate(output):
+        if model.OUT_MAX in pair or model.OUT_MIN in pair:
+            bits |= 1 << channel
+    return bits
+
+
+def reads_in_order(stim, reads, address=None):
+    return [(op[1], reads[index]) for index, op in enumerate(stim.ops)
+            if op[0] == "spi_read" and (address is None or op[1] == address)]
+
+
+def levels_in_order(stim, chip):
+    return [chip.irq_levels[index] for index, op in enumerate(stim.ops) if op[0] == "check_irq"]
+
+
+def run_case(case, variant=model.CHIP, timing=None):
+    stim = case("2.1")
+    chip = model.SicChip(2, variant, timing=timing, release="2.1")
+    outputs, reads = chip.run(stim.ops)
+    return stim, chip, outputs, reads
+
+
+def test_range_events(variant=model.CHIP):
+    """Each RANGE read of case range_rails against the rail outputs of the
+    frame before it, formed from the output frames alone."""
+    stim, chip, outputs, reads = run_case(gen_vectors.case_range_rails, variant)
+    values = [value for _, value in reads_in_order(stim, reads, model.REG_RANGE)]
+    expected = [range_bits(frame) for frame in outputs] + [0]
+    detail = ", ".join(f"0x{value:x}" for value in values)
+    return values == expected, (f"RANGE after each of {len(outputs)} frames and at the end: {detail}; "
+                                f"from the outputs: " + ", ".join(f"0x{value:x}" for value in expected))
+
+
+# Reads and irq levels of case range_registers, from the register table
+RANGE_REGISTER_READS = [
+    (0x0A, 0x0001), (0x0B, 0x0000), (0x0C, 0x0000), (0x05, 0x0000), (0x06, 0x001F),
+    (0x0A, 0x0001), (0x0A, 0x0001), (0x0C, 0x000F), (0x0C, 0x0000), (0x06, 0x000A),
+    (0x0B, 0x0000),
+    (0x0B, 0x000F), (0x05, 0x0000), (0x0B, 0x000E), (0x0B, 0x000E), (0x0B, 0x000E),
+    (0x0B, 0x000A), (0x0B, 0x0008), (0x0B, 0x0000),
+    (0x0B, 0x0008),
+    (0x0B, 0x000C), (0x05, 0x0003), (0x0B, 0x0004),
+    (0x0B, 0x0004), (0x0C, 0x0004), (0x06, 0x000A), (0x05, 0x0000),
+    (0x0B, 0x0000), (0x0C, 0x0000), (0x0A, 0x0001), (0x0B, 0x0001), (0x0B, 0x0001),
+]
+RANGE_REGISTER_LEVELS = [0, 0, 0, 1, 0, 1, 1, 0, 1, 1, 1, 0, 1, 1, 0, 0]
+
+
+def test_range_registers(variant=model.CHIP):
+    stim, chip, outputs, reads = run_case(gen_vectors.case_range_registers, variant)
+    got = reads_in_order(stim, reads)
+    levels = levels_in_order(stim, chip)
+    wrong = [f"read {number} of 0x{address:02x}: 0x{value:04x}, 0x{expected[1]:04x} expected"
+             for number, ((address, value), expected) in enumerate(zip(got, RANGE_REGISTER_READS))
+             if (address, value) != expected]
+    if len(got) != len(RANGE_REGISTER_READS):
+        wrong.append(f"{len(got)} reads, {len(RANGE_REGISTER_READS)} expected")
+    if levels != RANGE_REGISTER_LEVELS:
+        wrong.append(f"irq levels {levels}")
+
+    # release 2.0 decodes 0x0A to 0x0C as unmapped
+    old = gen_vectors.Stimulus("release_2_0_map")
+    old.reset()
+    for address in (0x0A, 0x0B, 0x0C):
+        old.write(address, 0xFFFF)
+    for address in (0x0A, 0x0B, 0x0C):
+        old.read(address)
+    old.end()
+    _, old_reads = model.SicChip(2, variant).run(old.ops)
+    if any(value for _, value in reads_in_order(old, old_reads)):
+        wrong.append("release 2.0 reads nonzero at 0x0A to 0x0C")
+    return not wrong, (f"{len(got)} reads and {len(levels)} irq levels as the register table gives, "
+                       f"release 2.0 reads 0 at 0x0A to 0x0C" if not wrong else "; ".join(wrong[:4]))
+
+
+def test_legacy_firmware(variant=model.CHIP):
+    """F3: IRQ_ENABLE = 0xFFFF and a full-scale output leave irq at 0 once
+    STATUS is cleared."""
+    stim, chip, outputs, reads = run_case(gen_vectors.case_range_legacy_firmware, variant)
+    enables = [value for _, value in reads_in_order(stim, reads, model.REG_IRQ_ENABLE)]
+    ranges = [value for _, value in reads_in_order(stim, reads, model.REG_RANGE)]
+    levels = levels_in_order(stim, chip)
+    passed = enables == [0x001F, 0x001F] and levels == [1, 0, 0] and ranges[0] == 0x4 and ranges[-1] == 0xF
+    return passed, (f"IRQ_ENABLE reads {', '.join(f'0x{value:04x}' for value in enables)}, irq {levels} "
+                    f"(MISSING set, after the STATUS clear, after full scale in every channel), "
+                    f"RANGE {', '.join(f'0x{value:x}' for value in ranges)}")
+
+
+def test_range_timing_proof(timing=None):
+    """RANGE and irq follow the take, so an access that STATUS orders may be
+    ambiguous for them."""
+
+    def outcome(address, offset):
+        stim = gen_vectors.Stimulus("range_timing", "2.1")
+        stim.reset()
+        stim.idle(20)
+        stim.transfer([100] * 8, [(500, -500)])
+        if offset < 0:
+            stim.idle(gen_vectors.PERIOD + offset)
+            stim.read(address) if address is not None else stim.check_irq()
+            stim.idle(-offset)
+        else:
+            stim.idle(gen_vectors.PERIOD)
+        stim.transfer([32767] + [100] * 7, [])
+        if offset >= 0:
+            stim.idle(offset)
+            stim.read(address) if address is not None else stim.check_irq()
+        stim.idle(100)
+        stim.end()
+        chip = model.SicChip(2, timing=timing, release="2.1")
+        try:
+            _, reads = chip.run(stim.ops)
+        except model.AmbiguousTiming:
+            return "ambiguous"
+        index = next(n for n, op in enumerate(stim.ops) if op[0] in ("spi_read", "check_irq"))
+        value = reads[index] if address is not None else chip.irq_levels[index]
+        return f"reads {value:x}"
+
+    cases = {
+        "STATUS 6 cycles after": (model.REG_STATUS, 6),
+        "RANGE 6 cycles after": (model.REG_RANGE, 6),
+        "RANGE 100 cycles after": (model.REG_RANGE, 100),
+        "RANGE 200 cycles before": (model.REG_RANGE, -200),
+        "irq 0 cycles after": (None, 0),
+        "irq 20 cycles after": (None, 20),
+    }
+    expected = {
+        "STATUS 6 cycles after": "reads 2",
+        "RANGE 6 cycles after": "ambiguous",
+        "RANGE 100 cycles after": "reads 1",
+        "RANGE 200 cycles before": "reads 0",
+        "irq 0 cycles after": "ambiguous",
+        "irq 20 cycles after": "reads 1",
+    }
+    results = {label: outcome(*case) for label, case in cases.items()}
+    detail = ", ".join(f"{label}: {value}" for label, value in results.items())
+    return results == expected, detail
+
+
+def prompt_flags():
+    timing = model.Timing(2)
+    timing.flag_lag = (0, 0)
+    return timing
 
 
 # Threshold and floor sweep
@@ -552,7 +711,17 @@ TESTS = [
      ("broken frame counted in the frame number", lambda: test_broken_frame(model.Variant(broken="count")))),
     ("timing proof", test_timing_proof,
      ("pass sets of one fixed length", lambda: test_timing_proof(exact_timing()))),
-    ("vectors current", test_vectors_current, None),
+    ("RANGE events", test_range_events,
+     ("RANGE set only by a clipped difference", lambda: test_range_events(model.Variant(range_event="clip")))),
+    ("RANGE registers", test_range_registers,
+     ("RANGE and RANGE_IRQ_ENABLE cleared by a RESET bit",
+      lambda: test_range_registers(model.Variant(range_reset="bits")))),
+    ("F3 release 2.0 firmware", test_legacy_firmware,
+     ("RANGE enabled by IRQ_ENABLE bit 5", lambda: test_legacy_firmware(model.Variant(range_enable="status_bit5")))),
+    ("RANGE timing proof", test_range_timing_proof,
+     ("RANGE and irq set at the take", lambda: test_range_timing_proof(prompt_flags()))),
+    ("vectors current, release 2.0", lambda: test_vectors_current("2.0"), None),
+    ("vectors current, release 2.1", lambda: test_vectors_current("2.1"), None),
 ]
 
 
@@ -583,8 +752,9 @@ def main():
         if not passed:
             failures.append(name)
         if args.show_fail:
-            if bad is None and name == "vectors current":
-                bad = ("a corrupted case file", show_stale_vectors)
+            if bad is None and name.startswith("vectors current"):
+                release = name.split()[-1]
+                bad = ("a corrupted case file", lambda: show_stale_vectors(release))
             if bad is None:
                 continue
             label, run = bad
@@ -605,10 +775,13 @@ def main():
     return 0
 
 
-def show_stale_vectors():
+def show_stale_vectors(release):
+    cases_dir = CASES_DIRS[release]
     scratch = tempfile.mkdtemp(prefix="corrupt_", dir=SCRATCH)
-    for name in os.listdir(CASES_DIR):
-        with open(os.path.join(CASES_DIR, name)) as source:
+    for name in os.listdir(cases_dir):
+        if not name.endswith(".hex"):
+            continue
+        with open(os.path.join(cases_dir, name)) as source:
             text = source.read()
         if name == "workload.out.hex":
             lines = text.splitlines()
@@ -616,7 +789,7 @@ def show_stale_vectors():
             text = "\n".join(lines) + "\n"
         with open(os.path.join(scratch, name), "w") as target:
             target.write(text)
-    return test_vectors_current(scratch)
+    return test_vectors_current(release, scratch)
 
 
 if __name__ == "__main__":
