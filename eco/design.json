@@ -56,16 +56,16 @@
     "plusargs": [
       "+test=workload +cases=tests/cases/release_2_1",
       "+test=rst_first_spi +verilator+rand+reset+2 +verilator+seed+2 +cases=tests/cases/release_2_1",
-      "+test=late_frames +cases=tests/cases/release_2_1",
-      "+test=missing_doubled +cases=tests/cases/release_2_1",
-      "+test=freeze_regs +cases=tests/cases/release_2_1",
+      "+test=vectors +case=late_frames,missing_doubled +cases=tests/cases/release_2_1",
+      "+test=vectors +case=freeze_regs,aborts +cases=tests/cases/release_2_1",
       "+test=saturation +cases=tests/cases/release_2_1",
-      "+test=aborts +cases=tests/cases/release_2_1",
       "+test=resets +cases=tests/cases/release_2_1",
       "+test=reset_sweep +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +cases=tests/cases/release_2_1",
       "+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +cases=tests/cases/release_2_1",
       "+test=spi_timing +seed=3 +cases=tests/cases/release_2_1",
-      "+test=test_mode +seed=4 +cases=tests/cases/release_2_1"
+      "+test=test_mode +seed=4 +cases=tests/cases/release_2_1",
+      "+test=vectors +case=range_registers,range_legacy_firmware,range_rails +cases=tests/cases/release_2_1",
+      "+test=range_race +seed=14 +cases=tests/cases/release_2_1"
     ]
   },
   "spec": "doc/interface.rst",
