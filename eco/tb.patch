@@ -453,7 +453,7 @@ diff -ruN a/sic_chip_tb_vectors.svh b/sic_chip_tb_vectors.svh
 +          drive_idle();
 +          repeat (CHECK_IRQ_CYCLES) next_cycle();
 +          if (irq !== word[0]) fail($sformatf("stimulus word %0d: irq %b, expected %b", index, irq, word[0]));
-+          $display("BENCH irq %b at sclk edge %0d", irq, sclk_edge);
++          else $display("BENCH irq %b at sclk edge %0d", irq, sclk_edge);
 +        end
 +
          OP_END: ended = 1'b1;
