@@ -53,36 +53,43 @@ ECO 2 estimate
 --------------
 
 The estimate is taken from the first synthesis of the patched RTL
-(``make eco2-synth``), before the ECO runs. The cells are counted in the
-fan-in cones of the added and changed registers of that netlist, and the
-nets rerouted are the nets of those cones together with the nets that join
-them to the unchanged design. These figures are the goals of
-``sic_chip_eco2``, so the cells added and the nets rerouted of the ECO's
-layout must stay within them. They replace the plan's first estimate of
-about 13 flops and 150 to 250 cells.
-
-.. ECO 2 estimate: enter the figures and the run of the first synthesis of
-   the patched RTL in the cells that read "not yet counted".
+(``make eco2-synth``), before the ECO runs, by eco/eco2_cones.py, which
+prints it in build/eco2/logs/cones.log. That script compares every
+endpoint of the two netlists (each input pin of a flop, clock gate, SRAM and
+pad) first by the structure of its fan-in cone and then, where synthesis
+mapped the cone to other gates, on 4,096 random patterns of the cone's
+leaves. Synthesis maps 2,823 unchanged cones to other gates, and exactly 5
+endpoints differ: ``irq`` and bits 3:0 of ``read_data_hold``. The cones of
+those 5 and of the 12 new registers hold 213 gates, and 35 gates of release
+2.0 drive only the changed endpoints.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - estimate, first synthesis of the patched RTL
-     - run
+     - estimate
+     - made of
      - goal of ``sic_chip_eco2``
    * - flops added
-     - not yet counted
-     - not yet counted
+     - 12
+     - ``range_set[3:0]``, ``reg_range[3:0]``, ``reg_range_irq_enable[3:0]``
      - none, each added flop is listed with its reason in the ``[frozen]`` table
    * - cells added
-     - not yet counted
-     - not yet counted
-     - ``cells_added`` at most the estimate
+     - 237
+     - 213 copied gates and 12 flops, and one repair cell (a hold or slew
+       buffer, or an antenna diode) for each new flop
+     - ``cells_added`` at most 237
    * - nets rerouted
-     - not yet counted
-     - not yet counted
-     - ``nets_rerouted`` at most the estimate
+     - 551
+     - 225 nets driven by the copies, 182 nets of release 2.0 that the copies
+       read, the 35 output and 49 input nets of the dead gates, and five
+       for each new flop (its clock leaf, scan input, scan enable and two
+       repair nets)
+     - ``nets_rerouted`` at most 551
+
+The estimate counts no net that the router moves only because it lies in the
+way of a new wire, since the plan routes the changed nets with every other
+wire held.
 
 No cover of release 2.1 has run to sign-off yet. The rows F1 to F5 in the
 section Release 2.1, functional change of :doc:`design_review` name the

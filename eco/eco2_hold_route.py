@@ -117,30 +117,36 @@ def write_def(path, head, tail, order, entries):
 
 
 head, tail, order, repaired = read_nets(repaired_def)
-_, _, _, released = read_nets(start_def)
-held = {}
-missing = 0
-for name in order:
-    if name in touched:
-        held[name] = unrouted(repaired[name])
-    elif name in released:
-        held[name] = released[name]
-    else:
-        missing += 1
-        held[name] = unrouted(repaired[name])
-        touched.add(name)
+_, _, _, released_entries = read_nets(start_def)
+missing = [name for name in order if name not in touched and name not in released_entries]
 if missing:
-    log(f"{missing} unchanged nets have no entry in release 2.0's DEF and are routed again")
-held_def = os.path.join(work, "held.def")
-write_def(held_def, head, tail, order, held)
-log(f"wrote {held_def}: {len(order) - len(touched)} nets with release 2.0's wires, {len(touched)} to route")
+    log(f"{len(missing)} unchanged nets have no entry in release 2.0's DEF and are routed again")
+    touched |= set(missing)
+
 
 # Route the changed nets around the held wires
 # In a session of its own, each held net becomes a special net whose wire
 # shapes are special wires, so the router keeps clear of them and changes
-# none of them.
-routed_def = os.path.join(work, "routed.def")
-openroad("route.py", f"""
+# none of them. Where a new cell sits under a held wire, its pins cannot be
+# reached without moving that wire, and the router's markers then name the
+# held net. A short first round finds those nets, and each later round
+# routes them again with the changed nets, from release 2.0's layout.
+def route_round(number, routed, end_iteration):
+    held_def = os.path.join(work, f"held_{number}.def")
+    entries = {}
+    for name in order:
+        entries[name] = unrouted(repaired[name]) if name in routed else released_entries[name]
+    write_def(held_def, head, tail, order, entries)
+    routed_file = os.path.join(work, f"routed_{number}.txt")
+    with open(routed_file, "w") as handle:
+        handle.write("\n".join(sorted(routed)) + "\n")
+    log(f"round {number}: {len(order) - len(routed)} nets with release 2.0's wires, {len(routed)} to route")
+    routed_def = os.path.join(work, f"routed_{number}.def")
+    report = os.path.join(report_dir, "5_5_drc.rpt")
+    blockers_file = os.path.join(work, f"blockers_{number}.txt")
+    iterations = f"-droute_end_iter {end_iteration} " if end_iteration else ""
+    openroad(f"route_{number}.py", f"""
+import re
 import odb
 from openroad import Design, Tech
 tech = Tech()
@@ -152,10 +158,10 @@ tcl("read_def {held_def}")
 tcl("set_thread_count {threads}")
 tcl("set_signal_layers")
 block = design.getBlock()
-touched = set(open({touched_file!r}).read().split())
-held = 0
+routed = set(open({routed_file!r}).read().split())
+held = set()
 for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND") or net.getName() in touched:
+    if net.getSigType() in ("POWER", "GROUND") or net.getName() in routed:
         continue
     wire = net.getWire()
     if wire is None:
@@ -177,17 +183,50 @@ for net in block.getNets():
                                   shape.xMax(), shape.yMax(), "NONE")
     odb.dbWire_destroy(wire)
     net.setSpecial()
-    held += 1
-print(f"Hold route: {{held}} nets held as special wires")
+    held.add(net.getName())
+print(f"Hold route: {{len(held)}} nets held as special wires", flush=True)
 tcl("global_route -allow_congestion -verbose -congestion_report_file {report_dir}/5_5_hold_congestion.rpt")
-tcl("detailed_route -output_drc {report_dir}/5_5_drc.rpt -output_maze {report_dir}/5_5_maze.log "
+tcl("detailed_route {iterations}-output_drc {report} -output_maze {report_dir}/5_5_maze.log "
     "-drc_report_iter_step 10 -verbose 1")
 markers = int(tcl("detailed_route_num_drvs"))
-print(f"Hold route: detailed route ended with {{markers}} markers")
+print(f"Hold route: detailed route ended with {{markers}} markers", flush=True)
+names = set()
 if markers:
-    raise SystemExit(f"Hold route: {{markers}} router markers")
+    with open({report!r}) as handle:
+        for line in handle:
+            if line.strip().startswith("srcs:"):
+                names.update(re.findall(r"net:(\\S+)", line))
+with open({blockers_file!r}, "w") as handle:
+    handle.write("\\n".join(sorted(name for name in names if name in held)) + "\\n")
+with open({blockers_file!r} + ".markers", "w") as handle:
+    handle.write(str(markers) + "\\n")
 tcl("write_def {routed_def}")
 """, python=True)
+    with open(blockers_file + ".markers") as handle:
+        markers = int(handle.read())
+    with open(blockers_file) as handle:
+        blockers = set(line.strip() for line in handle if line.strip())
+    log(f"round {number}: {markers} markers, {len(blockers)} held nets among them")
+    return markers, blockers, routed_def
+
+
+routed = set(touched)
+markers, blockers, routed_def = route_round(1, routed, 4)
+for number in (2, 3):
+    if markers == 0:
+        break
+    if not blockers:
+        sys.exit(f"Hold route: {markers} markers between routed nets alone")
+    routed |= blockers
+    markers, blockers, routed_def = route_round(number, routed, None)
+if markers:
+    sys.exit(f"Hold route: {markers} router markers after three rounds")
+held = {name: (unrouted(repaired[name]) if name in routed else released_entries[name]) for name in order}
+released = sorted(routed - touched)
+with open(os.path.join(work, "released.txt"), "w") as handle:
+    handle.write("\n".join(released) + "\n")
+log(f"{len(routed)} nets routed, {len(released)} of them held nets released")
+touched = routed
 
 # Splice the new wires into the held layout
 _, _, _, routed = read_nets(routed_def)

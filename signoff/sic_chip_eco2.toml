@@ -16,6 +16,21 @@ inc = ["build/eco2/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=resets +case=long_history +cases=tests/cases/release_2_1 +watchdog_us=400000"]
 
+# The Q output left out of the range event, a clear that wins over an event
+# in the same cycle, and RANGE_IRQ_ENABLE resetting to 1, each planted in
+# the patched RTL
+[[fault]]
+patch = "tests/faults/eco2_range_q_missing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_range_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_range_enable_reset.patch"
+fails = "bench"
+
 # Power of release 2.1 on the workload run of the bench, with no window, as
 # release 2.0 was measured
 [power]
