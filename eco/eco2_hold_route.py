@@ -130,7 +130,9 @@ if missing:
 # none of them. Where a new cell sits under a held wire, its pins cannot be
 # reached without moving that wire, and the router's markers then name the
 # held net. A short first round finds those nets, and each later round
-# routes them again with the changed nets, from release 2.0's layout.
+# routes them again with the changed nets, from release 2.0's layout. The
+# second round stops at 20 iterations, where markers between routed nets
+# alone have gone, so that the third routes the last blockers too.
 def route_round(number, routed, end_iteration):
     held_def = os.path.join(work, f"held_{number}.def")
     entries = {}
@@ -212,13 +214,13 @@ tcl("write_def {routed_def}")
 
 routed = set(touched)
 markers, blockers, routed_def = route_round(1, routed, 4)
-for number in (2, 3):
+for number, end_iteration in ((2, 20), (3, None)):
     if markers == 0:
         break
     if not blockers:
         sys.exit(f"Hold route: {markers} markers between routed nets alone")
     routed |= blockers
-    markers, blockers, routed_def = route_round(number, routed, None)
+    markers, blockers, routed_def = route_round(number, routed, end_iteration)
 if markers:
     sys.exit(f"Hold route: {markers} router markers after three rounds")
 held = {name: (unrouted(repaired[name]) if name in routed else released_entries[name]) for name in order}

@@ -34,7 +34,7 @@ fails = "bench"
 # Power of release 2.1 on the workload run of the bench, with no window, as
 # release 2.0 was measured
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=release_2_1"
 
 [[goal]]
 figure = "power_mw"
