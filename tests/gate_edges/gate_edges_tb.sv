@@ -1,7 +1,45 @@
 // Engine clock gate edge counts
 
+// Edge counter of an engine gate cell
+package gate_edge_counts;
+  longint unsigned engine_edges[4];
+  int unsigned engine_gates;
+  string engine_paths[4];
+endpackage
+
+module gate_edge_counter (
+  input wire gated_clk
+);
+
+  int engine = -1;
+
+  // Find the engine gate from the cell's own path
+  // The mutants check simulates a flat netlist in which the cell keeps its
+  // RTL path as one escaped name, and %m prints that name with the same
+  // dots, so this match works on the RTL and on that netlist alike.
+  initial begin : find_engine
+    string path;
+    string gate;
+    path = $sformatf("%m");
+    for (int e = 0; e < 4; e++) begin
+      gate = $sformatf(".dut.u_core.g_engine[%0d].engine.engine_gate.u_cell.", e);
+      for (int i = 0; i + gate.len() <= path.len(); i++)
+        if (path.substr(i, i + gate.len() - 1) == gate) begin
+          engine = e;
+          gate_edge_counts::engine_paths[e] = path.substr(0, i + gate.len() - 2);
+        end
+    end
+    if (engine >= 0) gate_edge_counts::engine_gates++;
+  end
+
+  // Count the gated clock's rising edges
+  always @(posedge gated_clk)
+    if (engine >= 0) gate_edge_counts::engine_edges[engine]++;
+
+endmodule
+
 module gate_edges_tb;
-  import clock_gate_monitor::*;
+  import gate_edge_counts::*;
 
   localparam int ENGINES = 2;
 
@@ -86,6 +124,12 @@ module gate_edges_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // Attach a counter to every clock gate cell
+  // Only the cells of the engine gates count. The cell instance is the one
+  // name of the engine clock that the flat netlist of the mutants check
+  // keeps, so the counter sits there rather than on the engine_clk net.
+  bind sg13g2_slgcp_1 gate_edge_counter edge_counter (.gated_clk(GCLK));
 
   // Run settings
   int unsigned seed;

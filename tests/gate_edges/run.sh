@@ -25,7 +25,7 @@ command -v verilator > /dev/null || fail "no verilator"
 command -v python3 > /dev/null || fail "no python3"
 sram=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
       "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for file in "${sram[@]}" "$here/clock_gate_monitor.sv" "$here/gate_edges_tb.sv" \
+for file in "${sram[@]}" "$here/gate_edges_tb.sv" \
             tests/long_history/cells.sv design.json; do
     [ -r "$file" ] || fail "no file $file"
 done
@@ -42,8 +42,6 @@ for file in "${design[@]}"; do
 done
 
 # Build with the sign-off bench's Verilator options
-# The monitor comes first, so that its sg13g2_slgcp_1 is the one kept over
-# the plain model in the long-history cells.
 assertions=()
 [ -n "$GATE_EDGES_NO_ASSERT" ] && assertions=(--no-assert)
 echo "Gate edges: building with the RTL of $rtl${assertions:+, without assertions}"
@@ -52,8 +50,8 @@ verilator "${assertions[@]}" --binary --timing --timescale 1ns/1ps -Wno-fatal -W
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
     --Mdir "$out/obj" --top-module gate_edges_tb -o bench -j 4 \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" \
-    "$here/clock_gate_monitor.sv" tests/long_history/cells.sv "${sram[@]}" \
-    "${design[@]}" "$here/gate_edges_tb.sv" > "$out/build.log" 2>&1 \
+    tests/long_history/cells.sv "${sram[@]}" "${design[@]}" \
+    "$here/gate_edges_tb.sv" > "$out/build.log" 2>&1 \
     || fail "Verilator could not build the bench (log $out/build.log)"
 
 # Run and judge each seed as the sign-off bench is judged
