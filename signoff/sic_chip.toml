@@ -18,17 +18,14 @@ plusargs = ["+test=resets +case=long_history +watchdog_us=400000"]
 
 # The gated edge bench: counts each engine's clock edges in every pass set
 # and clear against the exact counts of the engine clock gate, so an enable
-# one cycle early or late fails it even where every output holds. It reads
-# the counts from the clock gate model below.
+# one cycle early or late fails it even where every output holds. A counter
+# that the bench binds into the kit's clock gate cell counts the edges of
+# each engine gate's output, on the RTL and on the mutants' flat netlist.
 [[extra_bench]]
 top = "gate_edges_tb"
 files = ["tests/gate_edges/gate_edges_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
-
-# The kit's clock gate, with a count of each engine gate's rising edges
-[sim]
-models = ["tests/gate_edges/clock_gate_monitor.sv"]
 
 # Engine clock enable one cycle late, one cycle early and held open. The
 # RTL's assertions on the enable's schedule fail the bench on each, and the
