@@ -1,13 +1,14 @@
 #!/bin/bash
 # Gated edge bench on the engine clock faults
 #
-# Usage: tests/gate_edges/selftest.sh OUT
+# Usage: tests/gate_edges/selftest.sh OUT [RTL_DIR]
 # Each patch of tests/faults/engine_clock_*.patch goes into its own copy of
-# the RTL, which the bench must fail at a window with its count. The copies
-# are built without the RTL's assertions, which catch these faults on their
-# own, so that only the counts can fail them.
+# the RTL of RTL_DIR (default rtl), which the bench must fail at a window
+# with its count. The copies are built without the RTL's assertions, which
+# catch these faults on their own, so that only the counts can fail them.
 set -o pipefail
 out=$1
+rtl=${2:-rtl}
 here=$(dirname "$0")
 faults=(engine_clock_late engine_clock_early engine_clock_open)
 
@@ -18,7 +19,7 @@ fail() {
 
 [ -n "$out" ] || fail "no output folder given"
 command -v patch > /dev/null || fail "no patch"
-[ -d rtl ] || fail "no rtl folder"
+[ -d "$rtl" ] || fail "no RTL folder $rtl"
 mkdir -p "$out"
 
 missed=0
@@ -27,8 +28,8 @@ for fault in "${faults[@]}"; do
     [ -r "$patch_file" ] || fail "no file $patch_file"
     copy=$out/$fault/src
     rm -rf "$copy"
-    mkdir -p "$copy"
-    cp -r rtl "$copy/"
+    mkdir -p "$copy/rtl"
+    cp -r "$rtl"/. "$copy/rtl/"
 
     # Apply the fault to the copy
     patch -s -p1 -d "$copy" < "$patch_file" || fail "$patch_file does not apply"
