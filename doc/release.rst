@@ -24,6 +24,13 @@ edges (``[sim]``), three ``[[fault]]`` entries that open the engine clock
 one cycle late, close it one cycle early and hold it open, and the goal
 ``power_mw`` of at most 49 on the workload run with no window.
 
+After release 2.0 the ``[sim]`` model was dropped, because the command
+gives ``[sim]`` for delay lines, oscillators and own cells and used the
+model in gatesim too. The gated edge bench now binds its own counter into
+the kit's cell, and every check simulates the command's model of it. Run
+N1 reran the function group and the faults check on run S1's database
+with the same results as run S1 (runs/function_r20_nosim.rst).
+
 The sign-off run
 ~~~~~~~~~~~~~~~~
 

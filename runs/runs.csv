@@ -49,3 +49,4 @@ W3,4_3_repair,0.069,0.000,0.272,0.099,not run,not run,1133381,50.9,power_estimat
 S1,5_2_repair,0.005,0.000,0.181,0.082,0,not run,not read,not read,release_2_0.rst
 S1,6_1_final,0.105,0.000,0.241,0.073,0,0 router markers,1188131,51.7,release_2_0.rst
 S1,sign-off,0.287,0.000,0.266,0.090,0,0 DRC markers,1188131,51.7,release_2_0.rst
+N1,function only,not run,not run,not run,not run,not run,not run,not run,not run,function_r20_nosim.rst
