@@ -16,6 +16,17 @@ inc = ["build/eco2/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=resets +case=long_history +cases=tests/cases/release_2_1 +watchdog_us=400000"]
 
+# The gated edge bench: counts each engine's clock edges in every pass set
+# and clear against the exact counts of the engine clock gate, so an enable
+# one cycle early or late fails it even where every output holds. A counter
+# that the bench binds into the kit's clock gate cell counts the edges of
+# each engine gate's output.
+[[extra_bench]]
+top = "gate_edges_tb"
+files = ["tests/gate_edges/gate_edges_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # The Q output left out of the range event, a clear that wins over an event
 # in the same cycle, and RANGE_IRQ_ENABLE resetting to 1, each planted in
 # the patched RTL
