@@ -398,6 +398,8 @@ module entry_reset_tb;
     if (value != 16'h0000) fail($sformatf("offset %0d: STATUS 0x%04h after the primed frame", offset, value));
 
     // Frame A with an abort waiting, and the RESET write placed around its entry write
+    // A's first byte is captured ROUND_LEAD_SCLK edges after round_start and
+    // its last byte 15 edges later.
     reference_abort = offset[0];
     next_cycle();
     round_start = sclk_rises - 1;
@@ -465,7 +467,6 @@ module entry_reset_tb;
   task automatic run_offsets();
     int outcome;
     int misses;
-    string table_line;
     misses = 0;
     drive_idle();
     next_cycle();

@@ -47,7 +47,7 @@ rm -rf "$out/obj"
 start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
-    --Mdir "$out/obj" --top-module entry_reset_tb -o bench -j 4 \
+    --Mdir "$out/obj" --top-module entry_reset_tb -o bench -j 3 \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" \
     tests/long_history/cells.sv "${sram[@]}" "${design[@]}" "$bench" > "$out/build.log" 2>&1 \
     || fail "Verilator could not build the bench (log $out/build.log)"
