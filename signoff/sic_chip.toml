@@ -27,6 +27,16 @@ files = ["tests/gate_edges/gate_edges_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
 
+# The entry reset bench: RESET bit 0 asserted at each sclk offset from -10
+# to +10 of a frame entry write with an abort waiting, with STATUS and
+# PASS_COUNT checked against the outcome allowed at each offset. Its two
+# runs put the reset on the first and the last clk edge of its sclk cycle.
+[[extra_bench]]
+top = "entry_reset_tb"
+files = ["tests/entry_reset/entry_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+assert_edge=1", "+assert_edge=4"]
+
 # Engine clock enable one cycle late, one cycle early and held open. The
 # RTL's assertions on the enable's schedule fail the bench on each, and the
 # gated edge bench fails each on its counts alone (make gate-edges-selftest).
