@@ -506,28 +506,60 @@ runs. Each reset holds the output port and the FIFOs as below.
      - lost, with the waiting flags
 
 Under a RESET-bit reset the SCLK sides of both FIFOs are held in reset at
-the first five ``sclk`` edges after the reset starts. Three edges pass before
-the acknowledgement leaves its synchronizer, the register file sees it and
-drops the request three CLK edges later (before the next ``sclk`` edge), and
-the release synchronizer adds two edges. The acknowledgement and the release
-are each sampled by a synchronizer from the other clock, and each can
-resolve one edge late, so the write side is held at five to seven ``sclk``
-edges. The CLK sides are held from the start of the reset to the second CLK
-edge after the request drops.
+the first five ``sclk`` edges after the reset starts, or six when the
+request falls in the setup window of the first acknowledge stage. Three
+edges pass before the acknowledgement leaves its synchronizer, the register
+file sees it and drops the request three CLK edges later (before the next
+``sclk`` edge), and the release synchronizer adds two edges. The CLK sides
+are held from the start of the reset to the second CLK edge after the
+request drops.
 
 RESET bit 0 alone therefore loses an entry and the flags waiting for it when
-the reset starts in one of the five ``sclk`` cycles before the entry write,
-which are the cycles in which bytes 9 to 13 of the output frame are on
-``out_data``, or up to seven cycles before it when a synchronizer resolves
-late. A reset that starts earlier has released the write side by the entry
-write, so the entry is written with the flags and waits in the FIFO through
-the memory clear. A reset that starts after the entry write finds the entry
-in the FIFO, where it is lost with the flags that it carries unless the CLK
-side has already taken it (at the third CLK edge after the write at the
-earliest). The directed bench in tests/entry_reset checks these outcomes in
-both releases. It resets the CLK domain at each ``sclk`` offset from -10 to
-+10 cycles around the entry write of a frame with an abort waiting, and
-checks STATUS after the next entry.
+the reset starts shortly before the entry write. A reset that starts earlier
+has released the write side by the entry write, so the entry is written with
+the flags and waits in the FIFO through the memory clear. A reset that
+starts after the entry write finds the entry in the FIFO, where it is lost
+with the flags that it carries unless the CLK side has already taken it. An
+idle CLK side takes an entry at the third ``clk`` edge after it is written
+(the fourth at some phases), and STATUS takes its flags at the next edge
+(RANGE, in release 2.1, one edge later). The register file asserts a RESET
+bit 0 reset at the fifth ``clk`` edge after the 24th rising edge of
+``spi_sck``. Counted in ``sclk`` cycles from the cycle that ends with the
+entry write (cycle 0) to the cycle in which the reset is asserted, the abort
+and overrun flags of the entry come out as below, with the CLK side idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle of the assertion
+     - abort and overrun flags of the entry
+     - RANGE events of the entry (release 2.1)
+   * - -6 or earlier
+     - set in STATUS when the entry is taken after the clear
+     - set when the entry is taken after the clear
+   * - -5
+     - set after the clear, or lost, as the first acknowledge stage resolves
+     - set after the clear, or lost
+   * - -4 to 0
+     - lost
+     - lost
+   * - +1
+     - lost, or set in STATUS before the reset
+     - lost
+   * - +2
+     - set in STATUS before the reset, and the entry's pass set is abandoned
+     - set in RANGE before the reset, or lost
+   * - +3 or later
+     - set in STATUS before the reset, and the entry's pass set is abandoned
+     - set in RANGE before the reset
+
+The directed bench in tests/entry_reset checks the STATUS column in both
+releases. It resets the CLK domain at each ``sclk`` offset from -10 to +10
+cycles around the entry write of a frame with an abort waiting, in two runs
+that put the reset on the first and the last ``clk`` edge of its ``sclk``
+cycle, and checks STATUS and PASS_COUNT after the next entry. The RANGE
+column is derived from the one-edge lag of RANGE behind STATUS and is not
+checked by that bench.
 
 Requests that meet
 ------------------

@@ -266,10 +266,117 @@ for _ in range(40):
         moved[inst.getName()] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) \
             if points else positions[inst.getName()]
     positions = moved
-for inst in new_insts:
-    x, y = positions[inst.getName()]
-    inst.setLocation(int(x), int(y))
+
+
+# Put each new cell on free sites with no routed wire over it
+# A new cell's pins are reached through Via1 onto Metal2. Where a wire of
+# release 2.0 runs over the cell on Metal1, Via1 or Metal2, the router can
+# only reach the pin by moving that wire, so each cell takes the free sites
+# near its target that have the fewest such shapes over them, each shape
+# costing as much as 20 um of distance.
+PIN_LAYERS = ("Metal1", "Via1", "Metal2")
+SHAPE_COST_UM = 20.0
+SEARCH_UM = 80.0
+units = block.getDbUnitsPerMicron()
+targets = [positions[inst.getName()] for inst in new_insts]
+region = (min(t[0] for t in targets) - (SEARCH_UM + 20) * units, min(t[1] for t in targets) - (SEARCH_UM + 20) * units,
+          max(t[0] for t in targets) + (SEARCH_UM + 20) * units, max(t[1] for t in targets) + (SEARCH_UM + 20) * units)
+rows = []
+for row in block.getRows():
+    box = row.getBBox()
+    if box.yMax() < region[1] or box.yMin() > region[3] or box.xMax() < region[0] or box.xMin() > region[2]:
+        continue
+    rows.append(row)
+row_data = []
+for row in rows:
+    box = row.getBBox()
+    origin_x, origin_y = row.getOrigin()
+    site_width = row.getSpacing()
+    count = row.getSiteCount()
+    row_data.append({"row": row, "x": origin_x, "y": origin_y, "top": box.yMax(), "width": site_width,
+                     "count": count, "used": bytearray(count), "shapes": [0] * count})
+
+
+def mark(data, x0, x1, field, amount=1):
+    first = max(0, int((x0 - data["x"]) // data["width"]))
+    last = min(data["count"] - 1, int((x1 - 1 - data["x"]) // data["width"]))
+    for site in range(first, last + 1):
+        if field == "used":
+            data["used"][site] = 1
+        else:
+            data["shapes"][site] += amount
+
+
+for inst in block.getInsts():
+    if inst.getName() in new_names or inst.getMaster().getName().startswith("sg13g2_fill"):
+        continue
+    box = inst.getBBox()
+    if box.xMax() < region[0] or box.xMin() > region[2] or box.yMax() < region[1] or box.yMin() > region[3]:
+        continue
+    for data in row_data:
+        if box.yMin() < data["top"] and box.yMax() > data["y"]:
+            mark(data, box.xMin(), box.xMax(), "used")
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            layer = path_shape.layer.getName() if path_shape.layer else ""
+            if shape.isVia():
+                via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
+                layer = via.getBottomLayer().getName() if via is not None else ""
+                if layer == "Metal1":
+                    layer = "Via1"
+            if layer not in PIN_LAYERS:
+                continue
+            x0, y0, x1, y1 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+            if x1 < region[0] or x0 > region[2] or y1 < region[1] or y0 > region[3]:
+                continue
+            for data in row_data:
+                if y0 < data["top"] and y1 > data["y"]:
+                    mark(data, x0, x1, "shapes")
+
+order_by_width = sorted(new_insts, key=lambda i: -i.getMaster().getWidth())
+clear_cells = 0
+for inst in order_by_width:
+    tx, ty = positions[inst.getName()]
+    width = inst.getMaster().getWidth()
+    best = None
+    for data in row_data:
+        dy = abs(data["y"] - (ty - inst.getMaster().getHeight() / 2)) / units
+        if dy > SEARCH_UM:
+            continue
+        sites = -(-width // data["width"])
+        first = max(0, int((tx - width / 2 - SEARCH_UM * units - data["x"]) // data["width"]))
+        last = min(data["count"] - sites, int((tx - width / 2 + SEARCH_UM * units - data["x"]) // data["width"]))
+        used = data["used"]
+        shapes = data["shapes"]
+        for site in range(first, last + 1):
+            if any(used[site:site + sites]):
+                continue
+            x = data["x"] + site * data["width"]
+            cost = abs(x + width / 2 - tx) / units + dy + SHAPE_COST_UM * sum(shapes[site:site + sites])
+            if best is None or cost < best[0]:
+                best = (cost, data, site, sites, x)
+    if best is None:
+        sys.exit(f"ECO 2: no free sites near the target of {inst.getName()}")
+    cost, data, site, sites, x = best
+    for index in range(site, site + sites):
+        data["used"][index] = 1
+    if sum(data["shapes"][site:site + sites]) == 0:
+        clear_cells += 1
+    inst.setOrient(data["row"].getOrient())
+    inst.setLocation(int(x), int(data["y"]))
     inst.setPlacementStatus("PLACED")
+log(f"{clear_cells} of {len(new_insts)} new cells on sites with no wire over them")
 
 locked = []
 for inst in block.getInsts():
