@@ -38,16 +38,27 @@ plain enable rather than a clock gate of its own, so the change adds no cell
 to the clock tree. Bits 15:4 of the held read value keep their function,
 because the new addresses read 0 there as unmapped ones did.
 
-The ECO stage works on release 2.0's routed database. It synthesizes the
-patched RTL, copies the fan-in cones of the added and changed registers into
-the database (register names match, gate and net names do not), and removes
-the gates that no longer drive anything. The new cells are placed in free
-sites with every unchanged cell locked. The new flops join ``clk`` leaf nets
-that have room below the fanout limit of 8, or a new leaf buffer balanced
-within the shift skew margin of about 0.05 ns, and the nearest scan chain.
-The changed nets are routed incrementally with the other wiring held, and
-the layout is then repaired, filled and written. The stage logs the size of
-each copied cone.
+The ECO stage works on release 2.0's routed database, which ``make``
+rebuilds bit for bit (eco/release_2_0.sha256 holds the SHA-256 of the
+database and GDS of run S1, and ``make eco2-start-check`` compares them).
+It synthesizes the patched RTL with release 2.0's scripts and compares the
+two netlists (eco/eco2_cones.py). It then copies the fan-in cones of the
+added and changed registers into the database, with the registers under
+their resynthesized names and the gates and nets under names that begin
+with ``eco2_``, and removes the gates that no longer drive anything
+(eco/eco2_stage.py). Each new cell goes to free sites near its neighbours
+with no routed wire over it on Metal1, Via1 or Metal2 where such sites lie
+within 80 um, since the router can reach a pin under such a wire only by
+moving it, and every unchanged cell is locked. Each new flop joins the
+nearest ``clk`` leaf net that has room below the fanout limit of 8, and
+enters its scan chain just ahead of a flop of the same leaf net, taking over
+that flop's scan input. The changed nets are routed, and release 2.0's
+three post-route repair passes time the result on its extraction and repair
+it. The held route (eco/eco2_hold_route.py) then puts release 2.0's wires
+back on every net whose pins and cells did not change, holds them as fixed
+shapes, and routes the others around them, releasing only the held nets
+that block a new pin. The final stage and the GDS of release 2.0 follow.
+The stage logs the size of each copied cone in build/eco2/logs/cones.log.
 
 ECO 2 estimate
 --------------

@@ -131,8 +131,8 @@ if missing:
 # reached without moving that wire, and the router's markers then name the
 # held net. A short first round finds those nets, and each later round
 # routes them again with the changed nets, from release 2.0's layout. The
-# second round stops at 20 iterations, where markers between routed nets
-# alone have gone, so that the third routes the last blockers too.
+# later rounds stop at 20 iterations, where markers between routed nets
+# alone have gone, and the fifth and last round runs to the end.
 def route_round(number, routed, end_iteration):
     held_def = os.path.join(work, f"held_{number}.def")
     entries = {}
@@ -214,7 +214,7 @@ tcl("write_def {routed_def}")
 
 routed = set(touched)
 markers, blockers, routed_def = route_round(1, routed, 4)
-for number, end_iteration in ((2, 20), (3, None)):
+for number, end_iteration in ((2, 20), (3, 20), (4, 20), (5, None)):
     if markers == 0:
         break
     if not blockers:
@@ -222,7 +222,7 @@ for number, end_iteration in ((2, 20), (3, None)):
     routed |= blockers
     markers, blockers, routed_def = route_round(number, routed, end_iteration)
 if markers:
-    sys.exit(f"Hold route: {markers} router markers after three rounds")
+    sys.exit(f"Hold route: {markers} router markers after five rounds")
 held = {name: (unrouted(repaired[name]) if name in routed else released_entries[name]) for name in order}
 released = sorted(routed - touched)
 with open(os.path.join(work, "released.txt"), "w") as handle:
