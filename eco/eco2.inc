@@ -291,3 +291,10 @@ eco2-start-check-selftest:
 	else \
 		echo "Selftest: PASS, the start check failed on a database that is not run S1's"; \
 	fi
+
+# Cell count of the patched RTL at two and four engines
+.PHONY: eco2-cell-count
+eco2-cell-count: $(ECO2_FLOW_OUT)/synth.v
+	$(ECO2_SYNTH) $(ECO2_FLOW_OUT)/synth_engines4.v
+	CELL_COUNT_RTL=$(ECO2_RTL_DIR) tclsh flow/scripts/cell_count.tcl $(ECO2_FLOW_OUT)/synth.v \
+		$(ECO2_FLOW_OUT)/synth_engines4.v runs/cell_count_eco2.rst

@@ -200,6 +200,35 @@ if markers:
                 names.update(re.findall(r"net:(\\S+)", line))
 with open({blockers_file!r}, "w") as handle:
     handle.write("\\n".join(sorted(name for name in names if name in held)) + "\\n")
+# Repair the antennas of the new wires while the held nets stay fixed
+# Each diode goes beside its pin with every other cell locked.
+if markers == 0:
+    antennas = int(tcl("check_antennas -report_file {report_dir}/5_5_antennas.txt"))
+    repairs = 0
+    while antennas > 0 and repairs < 3:
+        repairs += 1
+        print(f"Hold route: {{antennas}} nets break the antenna rule, repair round {{repairs}}", flush=True)
+        tcl("remove_fillers")
+        locked = []
+        for inst in block.getInsts():
+            if inst.getPlacementStatus() == "PLACED":
+                inst.setPlacementStatus("LOCKED")
+                locked.append(inst)
+        tcl("repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10")
+        tcl("detailed_placement")
+        for inst in locked:
+            inst.setPlacementStatus("PLACED")
+        tcl("filler_placement {{sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}}")
+        tcl("connect_supplies")
+        tcl("detailed_route -output_drc {report} -output_maze {report_dir}/5_5_maze.log "
+            "-drc_report_iter_step 10 -verbose 1")
+        markers = int(tcl("detailed_route_num_drvs"))
+        if markers:
+            raise SystemExit(f"Hold route: {{markers}} router markers after antenna repair")
+        antennas = int(tcl("check_antennas -report_file {report_dir}/5_5_antennas.txt"))
+    print(f"Hold route: {{antennas}} nets break the antenna rule", flush=True)
+    if antennas:
+        raise SystemExit(f"Hold route: {{antennas}} nets break the antenna rule after repair")
 with open({blockers_file!r} + ".markers", "w") as handle:
     handle.write(str(markers) + "\\n")
 tcl("write_def {routed_def}")
@@ -231,14 +260,39 @@ log(f"{len(routed)} nets routed, {len(released)} of them held nets released")
 touched = routed
 
 # Splice the new wires into the held layout
-_, _, _, routed = read_nets(routed_def)
+# The components come from the routed layout, since its antenna repair may
+# have added diodes, and so do the nets whose pins it changed.
+routed_head, _, routed_order, routed = read_nets(routed_def)
+if set(routed_order) - set(order):
+    sys.exit("Hold route: the routed layout has nets that the repaired one lacks")
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n.*?^END {name}\n", text, re.M | re.S)
+    if match is None:
+        sys.exit(f"Hold route: no {name} section")
+    return match
+
+
+components = section(routed_head, "COMPONENTS").group(0)
+held_components = section(head, "COMPONENTS")
+head = head[:held_components.start()] + components + head[held_components.end():]
+connections = re.compile(r"^    - \S+ (.*?)(?:\+|;)", re.S)
 final = dict(held)
-for name in touched:
-    if name not in routed or "+ ROUTED" not in routed[name]:
+for name in order:
+    entry = routed.get(name)
+    if entry is None:
+        continue
+    if name not in touched:
+        if connections.match(entry).group(1).split() == connections.match(repaired[name]).group(1).split():
+            continue
+        touched.add(name)
+        log(f"net {name} gained a pin in the antenna repair and takes its new wire")
+    if "+ ROUTED" not in entry:
         if "+ ROUTED" in repaired[name]:
             sys.exit(f"Hold route: net {name} has no wire after the route")
         continue
-    final[name] = routed[name]
+    final[name] = entry
 final_def = os.path.join(work, "final.def")
 write_def(final_def, head, tail, order, final)
 log(f"wrote {final_def}")
