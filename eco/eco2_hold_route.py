@@ -192,14 +192,7 @@ tcl("detailed_route {iterations}-output_drc {report} -output_maze {report_dir}/5
     "-drc_report_iter_step 10 -verbose 1")
 markers = int(tcl("detailed_route_num_drvs"))
 print(f"Hold route: detailed route ended with {{markers}} markers", flush=True)
-names = set()
-if markers:
-    with open({report!r}) as handle:
-        for line in handle:
-            if line.strip().startswith("srcs:"):
-                names.update(re.findall(r"net:(\\S+)", line))
-with open({blockers_file!r}, "w") as handle:
-    handle.write("\\n".join(sorted(name for name in names if name in held)) + "\\n")
+
 # Repair the antennas of the new wires while the held nets stay fixed
 # Each diode goes beside its pin with every other cell locked.
 if markers == 0:
@@ -220,15 +213,27 @@ if markers == 0:
             inst.setPlacementStatus("PLACED")
         tcl("filler_placement {{sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}}")
         tcl("connect_supplies")
-        tcl("detailed_route -output_drc {report} -output_maze {report_dir}/5_5_maze.log "
+        tcl("detailed_route -droute_end_iter 20 -output_drc {report} -output_maze {report_dir}/5_5_maze.log "
             "-drc_report_iter_step 10 -verbose 1")
         markers = int(tcl("detailed_route_num_drvs"))
         if markers:
-            raise SystemExit(f"Hold route: {{markers}} router markers after antenna repair")
+            print(f"Hold route: {{markers}} router markers after antenna repair", flush=True)
+            break
         antennas = int(tcl("check_antennas -report_file {report_dir}/5_5_antennas.txt"))
-    print(f"Hold route: {{antennas}} nets break the antenna rule", flush=True)
-    if antennas:
-        raise SystemExit(f"Hold route: {{antennas}} nets break the antenna rule after repair")
+    if markers == 0:
+        print(f"Hold route: {{antennas}} nets break the antenna rule", flush=True)
+        if antennas:
+            raise SystemExit(f"Hold route: {{antennas}} nets break the antenna rule after repair")
+
+# Name the held nets among the markers, for the next round
+names = set()
+if markers:
+    with open({report!r}) as handle:
+        for line in handle:
+            if line.strip().startswith("srcs:"):
+                names.update(re.findall(r"net:(\\S+)", line))
+with open({blockers_file!r}, "w") as handle:
+    handle.write("\\n".join(sorted(name for name in names if name in held)) + "\\n")
 with open({blockers_file!r} + ".markers", "w") as handle:
     handle.write(str(markers) + "\\n")
 tcl("write_def {routed_def}")
