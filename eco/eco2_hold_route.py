@@ -132,7 +132,7 @@ if missing:
 # held net. A short first round finds those nets, and each later round
 # routes them again with the changed nets, from release 2.0's layout. The
 # later rounds stop at 20 iterations, where markers between routed nets
-# alone have gone, and the fifth and last round runs to the end.
+# alone have gone, and the sixth and last round runs to the end.
 def route_round(number, routed, end_iteration):
     held_def = os.path.join(work, f"held_{number}.def")
     entries = {}
@@ -226,12 +226,31 @@ if markers == 0:
             raise SystemExit(f"Hold route: {{antennas}} nets break the antenna rule after repair")
 
 # Name the held nets among the markers, for the next round
+# From the second round on, a held net with a shape within 0.5 um of a
+# marker is named too, since a marker that stays after a round often moves
+# to the next held wire beside it.
 names = set()
+boxes = []
 if markers:
     with open({report!r}) as handle:
         for line in handle:
-            if line.strip().startswith("srcs:"):
-                names.update(re.findall(r"net:(\\S+)", line))
+            text = line.strip()
+            if text.startswith("srcs:"):
+                names.update(re.findall(r"net:(\\S+)", text))
+            found = re.match(r"bbox = \\(([-0-9.]+), ([-0-9.]+)\\) - \\(([-0-9.]+), ([-0-9.]+)\\)", text)
+            if found:
+                boxes.append([float(v) for v in found.groups()])
+if markers and {number} > 1:
+    units = block.getDbUnitsPerMicron()
+    near = [(int((x0 - 0.5) * units), int((y0 - 0.5) * units), int((x1 + 0.5) * units), int((y1 + 0.5) * units))
+            for x0, y0, x1, y1 in boxes]
+    for name in held:
+        net = block.findNet(name)
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                for x0, y0, x1, y1 in near:
+                    if sbox.xMin() < x1 and sbox.xMax() > x0 and sbox.yMin() < y1 and sbox.yMax() > y0:
+                        names.add(name)
 with open({blockers_file!r}, "w") as handle:
     handle.write("\\n".join(sorted(name for name in names if name in held)) + "\\n")
 with open({blockers_file!r} + ".markers", "w") as handle:
@@ -248,7 +267,7 @@ tcl("write_def {routed_def}")
 
 routed = set(touched)
 markers, blockers, routed_def = route_round(1, routed, 4)
-for number, end_iteration in ((2, 20), (3, 20), (4, 20), (5, None)):
+for number, end_iteration in ((2, 20), (3, 20), (4, 20), (5, 20), (6, None)):
     if markers == 0:
         break
     if not blockers:
@@ -256,7 +275,7 @@ for number, end_iteration in ((2, 20), (3, 20), (4, 20), (5, None)):
     routed |= blockers
     markers, blockers, routed_def = route_round(number, routed, end_iteration)
 if markers:
-    sys.exit(f"Hold route: {markers} router markers after five rounds")
+    sys.exit(f"Hold route: {markers} router markers after six rounds")
 held = {name: (unrouted(repaired[name]) if name in routed else released_entries[name]) for name in order}
 released = sorted(routed - touched)
 with open(os.path.join(work, "released.txt"), "w") as handle:
