@@ -211,8 +211,9 @@ an engineering change order on release 2.0's routed database, was reviewed
 once against the requirements, the whole plan and release 2.0's interface
 and RTL. The first draft put a SATURATED bit in STATUS, its enable in bit 5
 of IRQ_ENABLE and REVISION at 0x0A, with the flag formed in ``out_port`` and
-carried through the frame FIFO. No cover of release 2.1 has run to sign-off
-yet, so the last column names the covers, and none of them has passed.
+carried through the frame FIFO. No cover of release 2.1 has run in a
+sign-off of the whole chip yet. The last column names each cover and what
+the development runs of runs/eco2.rst showed of it.
 
 .. list-table::
    :header-rows: 1
@@ -227,27 +228,27 @@ yet, so the last column names the covers, and none of them has passed.
      - The locked cases fix release 2.0's register map. The case ``rst_first_spi`` writes IRQ_ENABLE = 0xFFEA and expects 0x000A, and reads 0 at 0x0A. The SPI timing run (``spi_timing``) expects 0 at 0x0A to 0x0F, and the cases ``resets`` and ``long_history`` read STATUS = 0x0000 at the end, after outputs at the rails. A new STATUS or IRQ_ENABLE bit, or any register at 0x0A, fails them, and a model that writes the new values would rewrite locked files, so ``make model`` would fail in CI.
      - serious
      - STATUS and IRQ_ENABLE are unchanged. The reference model has a release switch with release 2.0 as its default, release 2.1's cases are generated into a folder of their own, the bench change is a patch in eco/, and each configuration runs its own bench and cases.
-     - ``make model``, which checks release 2.0's and release 2.1's generated cases (tests/cases and tests/cases/release_2_1), and CI, which runs lock, design and bench of both configurations (signoff/sic_chip.toml and signoff/sic_chip_eco2.toml). Not yet run to sign-off for release 2.1.
+     - ``make model``, which checks release 2.0's and release 2.1's generated cases (tests/cases and tests/cases/release_2_1), and CI, which runs lock, design and bench of both configurations (signoff/sic_chip.toml and signoff/sic_chip_eco2.toml). Both passed in a CI run in a clean clone.
    * - F2
      - With an abort waiting, a write of RESET bit 0 whose FIFO reset holds the frame FIFO's write side at the entry write (near step 15 of an output frame) keeps the write pointers at zero. The FIFO never reads full, the push counts as written and clears the abort flag, and the entry is lost. The table of meeting requests said that a CLK-domain reset keeps those flags. This is release 2.0's behaviour.
      - serious
      - Stated in the specification of both releases (:doc:`interface`, section Resets, Frame entries during a FIFO reset, and the corrected table of meeting requests) and not changed by the ECO, because a fix in ``out_port`` needs a reset-domain crossing into ``sclk``, which is more than a change on a signed-off layout should carry for flags that only a commanded reset can lose.
-     - The directed bench tests/entry_reset in both configurations, which resets the CLK domain at each ``sclk`` offset from -10 to +10 cycles around the entry write of a frame with an abort waiting and checks STATUS after the next entry, and the specification's statement. The statement is written. The bench has not run.
+     - The directed bench tests/entry_reset in both configurations, which resets the CLK domain at each ``sclk`` offset from -10 to +10 cycles around the entry write of a frame with an abort waiting and checks STATUS after the next entry, and the specification's statement. The bench passed at every offset on both releases, and in coverage and mutants of both configurations (function group run F1).
    * - F3
      - Release 2.0 lets firmware write 0xFFFF to IRQ_ENABLE, since unused bits ignore writes. With the enable in bit 5, such firmware gets the new interrupt, clears STATUS with 0x001F and leaves ``irq`` at 1 for good.
      - serious
      - The enable is RANGE_IRQ_ENABLE at 0x0C, which resets to 0, and IRQ_ENABLE is unchanged.
-     - The release 2.1 case irq_compatibility, which writes IRQ_ENABLE = 0xFFFF, brings an output to full scale, clears STATUS with 0x001F, and checks that ``irq`` is 0 and that IRQ_ENABLE reads 0x001F. Not yet run.
+     - The release 2.1 case ``range_legacy_firmware``, which writes IRQ_ENABLE = 0xFFFF, brings an output to full scale, clears STATUS with 0x001F, and checks that ``irq`` is 0 and that IRQ_ENABLE reads 0x001F. It passed in the bench of run F1.
    * - F4
      - With d = 32,767 and no prediction the difference lies in range, so a flag on the clipped difference stays 0, although the plan's purpose included a received sample at the rail.
      - serious
      - The event is an output at full scale (32,767 or -32,768), which includes a received sample at the rail with no prediction and a late frame's output. The specification says that clipping of the received sample under a nonzero prediction whose difference lies in range is not reported.
-     - Release 2.1 cases with outputs at each rail from primed and late frames and under predictions of the same and the opposite sign, each followed by a RANGE read, and a RANGE read once per frame over a saturating run. Not yet run.
+     - Release 2.1 cases with outputs at each rail from primed and late frames and under predictions of the same and the opposite sign, each followed by a RANGE read (the case ``range_rails``), and RANGE reads over the saturating run of the case ``saturation``. Both passed in the bench of run F1, and the fault that leaves the Q output out of the event fails ``saturation``.
    * - F5
      - Formed in ``out_port`` from the 19-bit difference, the flag's fan-in cone reaches back through the receive value multiplexer and the prediction gating, about 115 cells and 150 rerouted nets, because copied gates cannot share the unnamed nets of the routed copy. The first estimate of under 100 cells could not hold.
      - serious
      - The RANGE events are formed in the CLK domain from the pass sequencer's named error registers in the cycle after the take, so each copied cone starts at named flops, and the estimate comes from the first synthesis of the patched RTL before the ECO runs (:doc:`eco2`, section ECO 2 estimate).
-     - The frozen figures ``cells_added`` and ``nets_rerouted`` as goals of ``sic_chip_eco2``, and the cone sizes logged by the ECO stage. The estimate is not yet counted, and the ECO has not run.
+     - The frozen figures ``cells_added`` and ``nets_rerouted`` as goals of ``sic_chip_eco2``, and the cone sizes logged by the ECO stage. The estimate is 237 cells and 551 nets. Run D1 added 228 cells and rerouted 713 nets, so the held route of the later runs is needed (runs/eco2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -258,13 +259,13 @@ yet, so the last column names the covers, and none of them has passed.
      - covered by
    * - Leaf clock nets are clustered at 8 sinks, the kit's fanout limit, so a new flop on a full leaf net breaks the fanout check.
      - New flops go on leaf nets with room or on a new leaf buffer, balanced within the shift skew margin of about 0.05 ns.
-     - The fanout check and the clock reports of both modes on the ECO's layout, with the new flops among the registers of ``clk``. Not yet run.
+     - The fanout check and the clock reports of both modes on the ECO's layout, with the new flops among the registers of ``clk``. Both passed on run D1's layout, where the new flops joined six leaf nets with room.
    * - The locked SDC and the crossing entries find registers by name.
      - New flops keep the names of the resynthesized patched RTL.
-     - The timing and crossing checks of ``sic_chip_eco2`` on the ECO's netlist. Not yet run.
+     - The timing and crossing checks of ``sic_chip_eco2`` on the ECO's netlist, which passed on run D1's layout.
    * - The incremental router also moves neighbouring wires and clock trunks.
      - Untouched nets are held, and the nets rerouted are counted against the estimate.
-     - The goal ``nets_rerouted`` of ``sic_chip_eco2``, and the timing, DRC and LVS sign-off of the ECO's layout. Not yet run.
+     - The goal ``nets_rerouted`` of ``sic_chip_eco2``, and the timing, DRC and LVS sign-off of the ECO's layout. Run D1's incremental route moved about 230 neighbouring nets, and the held route (eco/eco2_hold_route.py) holds release 2.0's wires on every unchanged net.
    * - The first draft's flop count missed the status stage and a register's own clock gate.
      - The count and the gates come from the first synthesis of the patched RTL.
-     - The ECO 2 estimate (:doc:`eco2`), not yet counted.
+     - The ECO 2 estimate (:doc:`eco2`): 12 flops, 213 gates, 237 cells and 551 nets.

@@ -11,6 +11,37 @@ specification are in [doc/](doc/index.rst).
 
 <img src="runs/route.png" width="320" alt="routed chip: pad ring, four SRAM rows, engine channels and spine">
 
+## Release 2.1, in progress
+
+Release 2.1 adds three registers to release 2.0 at the next free addresses:
+REVISION (0x0A, reads 0x0001), RANGE (0x0B, a sticky W1C bit for each
+channel whose I or Q output reached 32,767 or -32,768) and RANGE_IRQ_ENABLE
+(0x0C, resets to 0). STATUS, IRQ_ENABLE and every address that release 2.0
+firmware uses stay as they are (doc/interface.rst, doc/integration.rst).
+It is made as an engineering change order, ECO 2, on release 2.0's routed
+database (doc/eco2.rst): `make` rebuilds release 2.0's database and GDS,
+checks them against run S1's SHA-256 (eco/release_2_0.sha256), applies the
+RTL and bench patches of eco/ to copies, synthesizes the patched RTL,
+copies the cones of the 5 changed and 12 new registers into the database
+(213 gates and 12 flops), routes the changed nets with release 2.0's other
+wires held, repairs and writes the GDS. Its sign-off configuration is
+signoff/sic_chip_eco2.toml. `make signoff` now builds and signs off
+release 2.1; `make signoff-release-2.0` is release 2.0's own sign-off.
+
+Release 2.1 is not signed off. The uninterrupted `make -j4 signoff` in a
+clean clone has not run. Development runs on run S1's database
+(runs/eco2.rst) gave, for the first layout of the ECO (run D1): 19 checks
+passed, equiv, rtl, crossings, frozen, slack (+0.287 ns setup, +0.090 ns
+hold) and clocks among them; the function group and the faults passed
+(coverage 99.2%, mutants 26 of 30 and 18 of 20 with the extra benches, the
+three RANGE faults caught); the clock reports passed (func 3.146 ns and
+0.486 ns, shift 3.207 ns and 0.546 ns, SRAM clocks 0.307 ns ahead). Its
+nets rerouted were 713 against the estimate of 551, since the router moved
+about 230 neighbouring nets, and the held route that avoids this had not
+converged by the end of the session (runs/eco2.rst, Attempts).
+
+## Release 2.0
+
 Release 2.0 is commit 369947d: a new layout of release 1.2's chip with
 each tap engine's registers, SRAM clocks and branch of the clock tree
 behind a clock gate (`engine_gate`) that the pass sequencer opens when it
@@ -127,11 +158,12 @@ Open:
 - With the RTL's assertions off, the twelve bench runs and the
   long-history run pass with the engine clock enable one cycle late or one
   cycle early; only the assertions and the gated edge bench catch them.
-- The gated edge bench counts its edges through a `[sim]` model of the
-  kit's clock gate, and `signoff help` gives `[sim]` models as meant for
-  delay lines, oscillators and own cells. The command accepted it and
-  used it in every check that simulates; its gatesim notes "simulated by
-  the project's own models: sg13g2_slgcp_1".
+- The gated edge bench counted its edges through a `[sim]` model of the
+  kit's clock gate in run S1. It now binds a counter into the kit's cell
+  instead, and release 2.0's function group passed again without the
+  `[sim]` table on run S1's database, with run S1's coverage and mutants
+  (run N1, runs/function_r20_nosim.rst). The extra benches do not run on
+  the netlists.
 
 CI (`.ci/run`, `make ci`) passed in a clean clone of commit 369947d with an
 empty HOME in 22 min 41 s, and in a clean clone of commit 493eb2e, which
@@ -161,7 +193,13 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the design off.
 | `make board-timing` | doc/board_timing.rst from the final layout |
 | `make pad-list` | doc/pads.rst from the final layout, checked against the pad table |
 | `make handoff` | the release's hand-off package (GDS, views, pad list, board timing) with its manifest in build/handoff |
-| `make signoff` | everything from a clean checkout: the layout, its GDS, views, board timing sheet and pad list, the whole sign-off run with `--record`, the clock reports of both modes and the own checks on the final layout |
+| `make signoff` | release 2.1 from a clean checkout: release 2.0's layout checked against run S1, ECO 2 on it, the ECO's GDS, views, board timing sheet and pad list, the whole sign-off run of sic_chip_eco2 with `--record`, the clock reports of both modes, the picture of the ECO's changes and the own checks on the ECO's layout |
+| `make signoff-release-2.0` | the same for release 2.0 alone, as run S1 ran it |
+| `make eco2-sources` | the patched RTL and testbench of release 2.1 in build/eco2 |
+| `make eco2` | ECO 2 through the GDS (build/eco2/flow/final.gds) |
+| `make ci-function-eco2` | lock, design and bench of sic_chip_eco2 on the patched RTL |
+| `make eco2-cell-count` | runs/cell_count_eco2.rst, the patched RTL at two and four engines |
+| `make handoff-release-2.1` | release 2.1's hand-off package in build/handoff |
 | `make own-checks` | utilization, TopMetal2 spacing, grid and pad currents, each core supply pad's share, unknown outputs and scan shift on the final layout |
 | `make own-long-history` | the long-history case built outside the sign-off command, with the speed probe (about 3 minutes); neither `make ci` nor `make signoff` runs it, since the sign-off's extra bench runs the same case |
 | `make gate-edges` | the gated edge bench (tests/gate_edges) built with Verilator outside the sign-off command, two runs in about 15 s; the sign-off configuration runs it as its second extra bench |
