@@ -226,9 +226,10 @@ if markers == 0:
             raise SystemExit(f"Hold route: {{antennas}} nets break the antenna rule after repair")
 
 # Name the held nets among the markers, for the next round
-# From the second round on, a held net with a shape within 0.5 um of a
+# From the second round on, a held net with a shape within 2 um of a
 # marker is named too, since a marker that stays after a round often moves
-# to the next held wire beside it.
+# to the next held wire beside it (run D4 released one net a round at
+# 0.5 um and ended with one marker after six rounds).
 names = set()
 boxes = []
 if markers:
@@ -242,7 +243,7 @@ if markers:
                 boxes.append([float(v) for v in found.groups()])
 if markers and {number} > 1:
     units = block.getDbUnitsPerMicron()
-    near = [(int((x0 - 0.5) * units), int((y0 - 0.5) * units), int((x1 + 0.5) * units), int((y1 + 0.5) * units))
+    near = [(int((x0 - 2.0) * units), int((y0 - 2.0) * units), int((x1 + 2.0) * units), int((y1 + 2.0) * units))
             for x0, y0, x1, y1 in boxes]
     for name in held:
         net = block.findNet(name)
