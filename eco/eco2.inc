@@ -3,6 +3,12 @@
 # this folder, applied to copies under ECO2_OUT.
 
 ECO2_OUT = build/eco2
+ECO2_FLOW_OUT = $(ECO2_OUT)/flow
+
+# The ECO's synthesis runs the flow's rules in a make of its own with
+# FLOW_OUT at the ECO's flow folder, where the rules below must not apply.
+ifneq ($(abspath $(FLOW_OUT)),$(abspath $(ECO2_FLOW_OUT)))
+
 ECO2_CONFIG = signoff/sic_chip_eco2.toml
 ECO2_STAMPS = $(ECO2_OUT)/stamps
 ECO2_LOGS = $(ECO2_OUT)/logs
@@ -11,7 +17,6 @@ ECO2_TB_DIR = $(ECO2_OUT)/tb
 ECO2_RTL_NAMES = $(notdir $(FLOW_RTL))
 ECO2_RTL = $(ECO2_RTL_NAMES:%=$(ECO2_RTL_DIR)/%)
 ECO2_TB_FILES = $(sort $(wildcard tb/*.sv tb/*.svh))
-ECO2_FLOW_OUT = $(ECO2_OUT)/flow
 
 .PHONY: eco2-sources eco2-synth eco2-validate
 
@@ -298,3 +303,5 @@ eco2-cell-count: $(ECO2_FLOW_OUT)/synth.v
 	$(ECO2_SYNTH) $(ECO2_FLOW_OUT)/synth_engines4.v
 	CELL_COUNT_RTL=$(ECO2_RTL_DIR) tclsh flow/scripts/cell_count.tcl $(ECO2_FLOW_OUT)/synth.v \
 		$(ECO2_FLOW_OUT)/synth_engines4.v runs/cell_count_eco2.rst
+
+endif
