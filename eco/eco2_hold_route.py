@@ -131,9 +131,9 @@ if missing:
 # reached without moving that wire, and the router's markers then name the
 # held net. A short first round finds those nets, and each later round
 # routes them again with the changed nets, from release 2.0's layout. The
-# later rounds stop at 20 iterations, where markers between routed nets
-# alone have gone, and the sixth and last round runs to the end.
-def route_round(number, routed, end_iteration):
+# rounds from the second to the fifth stop at 20 iterations, where markers
+# between routed nets alone have gone; the sixth and seventh run to the end.
+def route_round(number, routed, end_iteration, reach=2.0):
     held_def = os.path.join(work, f"held_{number}.def")
     entries = {}
     for name in order:
@@ -226,7 +226,8 @@ if markers == 0:
             raise SystemExit(f"Hold route: {{antennas}} nets break the antenna rule after repair")
 
 # Name the held nets among the markers, for the next round
-# From the second round on, a held net with a shape within 2 um of a
+# From the second round on, a held net with a shape within 2 um (10 um
+# after the sixth round) of a
 # marker is named too, since a marker that stays after a round often moves
 # to the next held wire beside it (run D4 released one net a round at
 # 0.5 um and ended with one marker after six rounds).
@@ -243,7 +244,8 @@ if markers:
                 boxes.append([float(v) for v in found.groups()])
 if markers and {number} > 1:
     units = block.getDbUnitsPerMicron()
-    near = [(int((x0 - 2.0) * units), int((y0 - 2.0) * units), int((x1 + 2.0) * units), int((y1 + 2.0) * units))
+    reach = {reach}
+    near = [(int((x0 - reach) * units), int((y0 - reach) * units), int((x1 + reach) * units), int((y1 + reach) * units))
             for x0, y0, x1, y1 in boxes]
     for name in held:
         net = block.findNet(name)
@@ -266,17 +268,35 @@ tcl("write_def {routed_def}")
     return markers, blockers, routed_def
 
 
+# A sixth round that ends with markers names the held nets within 10 um of
+# them, and a seventh round routes those too, to the end. Where markers
+# still stay, the held route gives up: the repaired database, whose router
+# moved neighbouring nets as well, becomes the ECO's routed layout, and the
+# log says so; the sign-off's goal on nets rerouted then judges its count.
+def fall_back(reason):
+    log(f"{reason}; falling back to the repaired database's wires")
+    with open(os.path.join(work, "fallback.txt"), "w") as handle:
+        handle.write(reason + "\n")
+    subprocess.run(["cp", repaired_odb, os.path.join(flow_out, "5_5_eco.odb")], check=True)
+    log("done, with the repaired database's wires")
+    sys.exit(0)
+
+
+fallback_file = os.path.join(work, "fallback.txt")
+if os.path.exists(fallback_file):
+    os.remove(fallback_file)
 routed = set(touched)
 markers, blockers, routed_def = route_round(1, routed, 4)
-for number, end_iteration in ((2, 20), (3, 20), (4, 20), (5, 20), (6, None)):
+for number, end_iteration, reach in ((2, 20, 2.0), (3, 20, 2.0), (4, 20, 2.0), (5, 20, 2.0), (6, None, 10.0),
+                                     (7, None, 10.0)):
     if markers == 0:
         break
     if not blockers:
-        sys.exit(f"Hold route: {markers} markers between routed nets alone")
+        fall_back(f"{markers} markers between routed nets alone after round {number - 1}")
     routed |= blockers
-    markers, blockers, routed_def = route_round(number, routed, end_iteration)
+    markers, blockers, routed_def = route_round(number, routed, end_iteration, reach)
 if markers:
-    sys.exit(f"Hold route: {markers} router markers after six rounds")
+    fall_back(f"{markers} router markers after seven rounds")
 held = {name: (unrouted(repaired[name]) if name in routed else released_entries[name]) for name in order}
 released = sorted(routed - touched)
 with open(os.path.join(work, "released.txt"), "w") as handle:
