@@ -56,8 +56,15 @@ that flop's scan input. The changed nets are routed, and release 2.0's
 three post-route repair passes time the result on its extraction and repair
 it. The held route (eco/eco2_hold_route.py) then puts release 2.0's wires
 back on every net whose pins and cells did not change, holds them as fixed
-shapes, and routes the others around them, releasing only the held nets
-that block a new pin. The final stage and the GDS of release 2.0 follow.
+shapes, and routes the others around them, in rounds: a round that ends
+with router markers names the held nets in them or within 2 um of them,
+and the next round routes those nets too, from release 2.0's layout. The
+sixth round names the held nets within 10 um of its markers for a seventh
+and last. Where markers still stay after it, the held route gives up and
+the repaired database, whose router moved neighbouring nets as well,
+becomes the ECO's routed layout; the log and
+build/eco2/flow/hold/fallback.txt say so, and the goal on nets rerouted
+judges the count. The final stage and the GDS of release 2.0 follow.
 The stage logs the size of each copied cone in build/eco2/logs/cones.log.
 
 ECO 2 estimate
