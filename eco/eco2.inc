@@ -262,8 +262,8 @@ ECO2_HANDOFF_ITEMS = $(call handoff_items,gds,flow/scripts/6_2_gds.py,$(ECO2_FLO
 	$(call handoff_items,views,flow/scripts/6_4_views.tcl,$(ECO2_VIEW_FILES)) \
 	$(call handoff_items,pad-list,flow/scripts/pad_list.tcl,$(FLOW_PAD_LIST)) \
 	$(call handoff_items,board-timing,flow/scripts/board_timing.tcl,$(BOARD_PAGE))
-.PHONY: handoff-release-2.1
-handoff-release-2.1: $(ECO2_FLOW_OUT)/final.gds $(ECO2_VIEW_FILES) $(ECO2_OUT)/pad_list.done $(ECO2_OUT)/board_page.done
+.PHONY: handoff
+handoff: $(ECO2_FLOW_OUT)/final.gds $(ECO2_VIEW_FILES) $(ECO2_OUT)/pad_list.done $(ECO2_OUT)/board_page.done
 	$(PYTHON) flow/scripts/handoff_manifest.py $(HANDOFF_DIR) $(ECO2_HANDOFF_ITEMS)
 
 # Full sign-off of release 2.1 from a clean checkout

@@ -192,14 +192,14 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the design off.
 | `make views` | the hand-off views: LEF, netlist, Liberty and SPEF at three corners, SDC of both modes |
 | `make board-timing` | doc/board_timing.rst from the final layout |
 | `make pad-list` | doc/pads.rst from the final layout, checked against the pad table |
-| `make handoff` | the release's hand-off package (GDS, views, pad list, board timing) with its manifest in build/handoff |
+| `make handoff` | release 2.1's hand-off package (the ECO's GDS, views, pad list, board timing) with its manifest in build/handoff |
+| `make handoff-release-2.0` | release 2.0's hand-off package in build/handoff |
 | `make signoff` | release 2.1 from a clean checkout: release 2.0's layout checked against run S1, ECO 2 on it, the ECO's GDS, views, board timing sheet and pad list, the whole sign-off run of sic_chip_eco2 with `--record`, the clock reports of both modes, the picture of the ECO's changes and the own checks on the ECO's layout |
 | `make signoff-release-2.0` | the same for release 2.0 alone, as run S1 ran it |
 | `make eco2-sources` | the patched RTL and testbench of release 2.1 in build/eco2 |
 | `make eco2` | ECO 2 through the GDS (build/eco2/flow/final.gds) |
 | `make ci-function-eco2` | lock, design and bench of sic_chip_eco2 on the patched RTL |
 | `make eco2-cell-count` | runs/cell_count_eco2.rst, the patched RTL at two and four engines |
-| `make handoff-release-2.1` | release 2.1's hand-off package in build/handoff |
 | `make own-checks` | utilization, TopMetal2 spacing, grid and pad currents, each core supply pad's share, unknown outputs and scan shift on the final layout |
 | `make own-long-history` | the long-history case built outside the sign-off command, with the speed probe (about 3 minutes); neither `make ci` nor `make signoff` runs it, since the sign-off's extra bench runs the same case |
 | `make gate-edges` | the gated edge bench (tests/gate_edges) built with Verilator outside the sign-off command, two runs in about 15 s; the sign-off configuration runs it as its second extra bench |
