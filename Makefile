@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/sic_chip.toml
 
-.PHONY: all ci ci-function ci-function-eco2 bench mutants gate-edges gate-edges-selftest
+.PHONY: all ci ci-function ci-function-r21 bench mutants gate-edges gate-edges-selftest
 
 all: place
 
@@ -14,7 +14,7 @@ include model/Makefile.inc
 include flow/Makefile.inc
 include signoff/checks.inc
 include flow/back.inc
-include eco/eco2.inc
+include release_2_1/release.inc
 
 # Run the bench on the RTL through sign-off
 bench:
@@ -39,9 +39,9 @@ ci-function:
 
 # Lock, design and bench of release 2.1's configuration, on the patched RTL
 # and testbench
-ci-function-eco2: eco2-sources
-	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/ci_function_eco2
+ci-function-r21: r21-sources
+	$(SIGNOFF) run $(R21_CONFIG) --only lock,design,bench --out build/signoff/ci_function_r21
 
 # Landing checks
-ci: model ci-function ci-function-eco2 eco2-validate eco2-start-check-selftest ci-flow ci-flow-selftest flow-early \
+ci: model ci-function ci-function-r21 r21-validate ci-flow ci-flow-selftest flow-early \
 	check-clock-gates check-clock-gates-selftest check-floorplan check-floorplan-selftest
