@@ -29,13 +29,14 @@ plusargs = ["+seed=1", "+seed=2"]
 
 # The entry reset bench: RESET bit 0 asserted at each sclk offset from -10
 # to +10 of a frame entry write with an abort waiting, with STATUS and
-# PASS_COUNT checked against the outcome allowed at each offset. Its two
-# runs put the reset on the first and the last clk edge of its sclk cycle.
+# PASS_COUNT checked against release 2.1's outcome allowed at each offset.
+# Its two runs put the reset on the first and the last clk edge of its sclk
+# cycle.
 [[extra_bench]]
 top = "entry_reset_tb"
 files = ["tests/entry_reset/entry_reset_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+assert_edge=1", "+assert_edge=4"]
+plusargs = ["+assert_edge=1 +release_2_1", "+assert_edge=4 +release_2_1"]
 
 # The Q output left out of the range event, a clear that wins over an event
 # in the same cycle, and RANGE_IRQ_ENABLE resetting to 1, each planted in
@@ -61,38 +62,10 @@ workload = "test=workload,cases=release_2_1"
 figure = "power_mw"
 max = 49
 
-# ECO 2 on release 2.0's routed database
-# files.synth is the synthesis of the patched RTL, whose cones the ECO
-# copied, so equiv compares the ECO's layout with it.
 [files]
 synth = "build/r21/flow/synth.v"
 odb = "build/r21/flow/final.odb"
 gds = "build/r21/flow/final.gds"
-
-# Release 2.0's layout as the start
-# The removed cells are the gates of release 2.0's read multiplexer and
-# interrupt term that drove only the changed registers, and the hold delay
-# cell on one of their nets; the ECO stage logs them. The added flops are
-# the twelve new registers on clk leaf nets.
-[frozen]
-start = "build/flow/final.odb"
-keep = ["ports", "pin_order", "pins", "outline", "placement", "clock_tree"]
-except = ["_45885_", "_45886_", "_45887_", "_45888_", "_45889_", "_45890_", "_45891_", "_45892_", "_45893_",
-    "_45894_", "_45895_", "_45896_", "_45897_", "_45898_", "_45899_", "_45901_", "_45903_", "_45904_", "_45905_",
-    "_45909_", "_45910_", "_45911_", "_45912_", "_45913_", "_45914_", "_45915_", "_45916_", "_45917_", "_45918_",
-    "_45919_", "_47040_", "_47041_", "_47042_", "_47043_", "_47044_", "hold28206",
-    "u_core.sequencer.range_set*", "u_core.u_spi_regs.reg_range*"]
-reason = "ECO 2 removes the 36 cells of release 2.0 that drove only the changed read value bits 3:0 and irq, and clocks its 12 new registers from clk leaf nets; every other cell, pin and clock sink of release 2.0 stays"
-
-# Cells added and nets rerouted within the estimate from the first synthesis
-# of the patched RTL (doc/eco2.rst)
-[[goal]]
-figure = "cells_added"
-max = 237
-
-[[goal]]
-figure = "nets_rerouted"
-max = 551
 
 [[mode]]
 name = "func"
@@ -185,14 +158,19 @@ reason = "Scan flops are swapped in at the floorplan, the four chains are stitch
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_frame_fifo.read_gray", "u_core.u_frame_fifo.write_gray", "u_core.u_prediction_fifo.read_gray", "u_core.u_prediction_fifo.write_gray", "u_core.u_reset_acknowledge.g_clear.g_stage[2].u_flop", "u_core.u_spi_regs.read_ack_toggle", "u_core.u_spi_regs.read_toggle", "u_core.u_spi_regs.reset_fifo_request", "u_core.u_spi_regs.write_toggle"]
-reason = "FIFO Gray pointers, the SPI write and read toggles, the read acknowledge and the RESET handshake, each into a two- or three-flop synchronizer"
+from = ["u_core.u_frame_fifo.read_gray", "u_core.u_frame_fifo.write_gray", "u_core.u_prediction_fifo.read_gray", "u_core.u_prediction_fifo.write_gray", "u_core.u_spi_regs.read_ack_toggle", "u_core.u_spi_regs.read_toggle", "u_core.u_spi_regs.write_toggle"]
+reason = "FIFO Gray pointers, the SPI write and read toggles and the read acknowledge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.reset_fifo_request", "u_core.u_spi_regs.reset_sclk_request", "u_core.reset_acknowledge"]
+reason = "the RESET-bit requests are levels that the register file holds until the FIFO reset acknowledge has crossed back; each enters sclk through one two-flop synchronizer, whose output alone clears the SCLK-side reset synchronizer of the ports or of both FIFOs' SCLK sides and the output port's count, so those sides leave reset at one sclk edge; the acknowledge, one sclk register after the FIFO request's synchronizer, enters clk through the register file's two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_core.u_spi_regs.reset_fifo_request", "u_core.u_spi_regs.reset_sclk_request"]
-reason = "the chip reset and the RESET-bit requests are asserted asynchronously and released through a reset synchronizer in each domain"
+from = ["rst_n"]
+reason = "the chip reset is asserted asynchronously and released through a reset synchronizer in each domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -207,7 +185,7 @@ reason = "predictions are read in sclk only behind the synchronized write pointe
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi_regs.address_hold", "u_core.u_spi_regs.write_data_hold"]
-reason = "the held write address and data are copied into clk only on the synchronized write toggle, and the next write cannot change them for 24 spi_sck edges"
+reason = "the held write address and data are copied into clk on the synchronized write toggle, at the third clk edge after it while clk runs, which the specification requires whenever the SPI port is used; the next transaction reloads the address at its eighth spi_sck edge and the data at its 24th, at least 800 ns after the toggle"
 
 [[crossing]]
 scheme = "qualified"

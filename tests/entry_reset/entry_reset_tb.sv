@@ -44,11 +44,26 @@ module entry_reset_tb;
 
   // Outcomes allowed at each offset
   // The reset is asserted asynchronously to sclk, so two offsets allow two
-  // outcomes. At -5 the first acknowledge stage can take the request one
-  // sclk edge later, which holds the write side in reset over the entry
-  // write. At +1 the reset can come before or after the edge that sets
-  // STATUS from the entry. Every other offset has one outcome at any phase.
+  // outcomes. At the first of them (-5 in release 2.0, -7 in release 2.1)
+  // the first acknowledge stage can take the request one sclk edge later,
+  // which holds the write side in reset over the entry write. At +1 the
+  // reset can come before or after the edge that sets STATUS from the entry.
+  // Every other offset has one outcome at any phase. Release 2.1 passes the
+  // request through a two-flop sclk synchronizer before the SCLK sides'
+  // reset synchronizer, so those sides leave reset two sclk edges later.
+  bit release_2_1;
+
   function automatic int allowed(int offset);
+    if (release_2_1) begin
+      case (offset)
+        -10, -9, -8: return KEPT_AFTER;
+        -7: return KEPT_AFTER | LOST;
+        -6, -5, -4, -3, -2, -1, 0: return LOST;
+        1: return LOST | KEPT_BEFORE;
+        2, 3, 4, 5, 6, 7, 8, 9, 10: return KEPT_BEFORE;
+        default: return 0;
+      endcase
+    end
     case (offset)
       -10, -9, -8, -7, -6: return KEPT_AFTER;
       -5: return KEPT_AFTER | LOST;
@@ -502,6 +517,7 @@ module entry_reset_tb;
 
     if ($value$plusargs("assert_edge=%d", edge_value)) assert_edge = edge_value;
     else assert_edge = 2;
+    release_2_1 = $test$plusargs("release_2_1");
     if ($value$plusargs("period_ns=%f", period_value)) clk_period_ns = period_value;
     else clk_period_ns = 9.765625;
     if ($value$plusargs("watchdog_us=%f", watchdog_value)) watchdog_us = watchdog_value;

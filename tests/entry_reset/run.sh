@@ -3,8 +3,9 @@
 #
 # Usage: tests/entry_reset/run.sh OUT [RTL_DIR [BENCH]]
 # RTL_DIR (default rtl) runs the bench on another copy of the RTL, such as
-# release 2.1's build/eco2/rtl. BENCH (default the committed bench) lets the
-# self-test run a changed copy of the bench.
+# release 2.1's build/r21/rtl. BENCH (default the committed bench) lets the
+# self-test run a changed copy of the bench. ENTRY_RESET_PLUSARGS adds
+# plusargs to every run, such as +release_2_1 for release 2.1's table.
 set -o pipefail
 out=$1
 rtl=${2:-rtl}
@@ -13,6 +14,7 @@ bench=${3:-$here/entry_reset_tb.sv}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 limit=${ENTRY_RESET_SECONDS:-300}
 runs=("+assert_edge=1" "+assert_edge=4")
+extra=${ENTRY_RESET_PLUSARGS:-}
 
 fail() {
     echo "Entry reset: FAIL $*"
@@ -59,7 +61,7 @@ for run in "${runs[@]}"; do
     name=${run#+}
     log="$out/${name//=/_}.log"
     start=$(date +%s)
-    timeout "$limit" "$out/obj/bench" $run +period_ns=9.765625 > "$log" 2>&1
+    timeout "$limit" "$out/obj/bench" $run $extra +period_ns=9.765625 > "$log" 2>&1
     status=$?
     seconds=$(( $(date +%s) - start ))
     grep "^BENCH \(entry\|outcomes\|FAIL\|[0-9]* offsets\| *-\?[0-9]\)" "$log"
