@@ -206,14 +206,16 @@ RTL, clock script and run records.
 Release 2.1, functional change
 ------------------------------
 
-The plan of release 2.1, which adds REVISION, RANGE and RANGE_IRQ_ENABLE by
+The plan of release 2.1, which added REVISION, RANGE and RANGE_IRQ_ENABLE by
 an engineering change order on release 2.0's routed database, was reviewed
 once against the requirements, the whole plan and release 2.0's interface
 and RTL. The first draft put a SATURATED bit in STATUS, its enable in bit 5
 of IRQ_ENABLE and REVISION at 0x0A, with the flag formed in ``out_port`` and
-carried through the frame FIFO. No cover of release 2.1 has run in a
-sign-off of the whole chip yet. The last column names each cover and what
-the development runs of runs/eco2.rst showed of it.
+carried through the frame FIFO. Release 2.1 is now a new layout of release
+2.0's flow on the patched RTL (:doc:`release`), so the covers that belonged
+to the engineering change order alone (F5 and the last table) applied to
+ECO 2 at commit d697274 and no longer run. The last column names each cover
+and what the runs showed of it.
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +230,12 @@ the development runs of runs/eco2.rst showed of it.
      - The locked cases fix release 2.0's register map. The case ``rst_first_spi`` writes IRQ_ENABLE = 0xFFEA and expects 0x000A, and reads 0 at 0x0A. The SPI timing run (``spi_timing``) expects 0 at 0x0A to 0x0F, and the cases ``resets`` and ``long_history`` read STATUS = 0x0000 at the end, after outputs at the rails. A new STATUS or IRQ_ENABLE bit, or any register at 0x0A, fails them, and a model that writes the new values would rewrite locked files, so ``make model`` would fail in CI.
      - serious
      - STATUS and IRQ_ENABLE are unchanged. The reference model has a release switch with release 2.0 as its default, release 2.1's cases are generated into a folder of their own, the bench change is a patch in eco/, and each configuration runs its own bench and cases.
-     - ``make model``, which checks release 2.0's and release 2.1's generated cases (tests/cases and tests/cases/release_2_1), and CI, which runs lock, design and bench of both configurations (signoff/sic_chip.toml and signoff/sic_chip_eco2.toml). Both passed in a CI run in a clean clone.
+     - ``make model``, which checks release 2.0's and release 2.1's generated cases (tests/cases and tests/cases/release_2_1), and CI, which runs lock, design and bench of both configurations (signoff/sic_chip.toml and signoff/sic_chip_r21.toml). Both passed in a CI run in a clean clone.
    * - F2
      - With an abort waiting, a write of RESET bit 0 whose FIFO reset holds the frame FIFO's write side at the entry write (near step 15 of an output frame) keeps the write pointers at zero. The FIFO never reads full, the push counts as written and clears the abort flag, and the entry is lost. The table of meeting requests said that a CLK-domain reset keeps those flags. This is release 2.0's behaviour.
      - serious
-     - Stated in the specification of both releases (:doc:`interface`, section Resets, Frame entries during a FIFO reset, and the corrected table of meeting requests) and not changed by the ECO, because a fix in ``out_port`` needs a reset-domain crossing into ``sclk``, which is more than a change on a signed-off layout should carry for flags that only a commanded reset can lose.
-     - The directed bench tests/entry_reset in both configurations, which resets the CLK domain at each ``sclk`` offset from -10 to +10 cycles around the entry write of a frame with an abort waiting and checks STATUS after the next entry, and the specification's statement. The bench passed at every offset on both releases, and in coverage and mutants of both configurations (function group run F1).
+     - Stated in the specification of both releases (:doc:`interface`, section Resets, Frame entries during a FIFO reset, and the corrected table of meeting requests) and not changed in release 2.1, whose FIFO reset still loses an entry pushed while the frame FIFO's write side is in reset, with its flags.
+     - The directed bench tests/entry_reset in both configurations, which resets the CLK domain at each ``sclk`` offset from -10 to +10 cycles around the entry write of a frame with an abort waiting and checks STATUS after the next entry, and the specification's statement. Release 2.1's SCLK sides enter and leave a FIFO reset two ``sclk`` edges later, so its table of outcomes (``+release_2_1``) loses the flag from offset -6 instead of -4. The bench passes each release on its own table.
    * - F3
      - Release 2.0 lets firmware write 0xFFFF to IRQ_ENABLE, since unused bits ignore writes. With the enable in bit 5, such firmware gets the new interrupt, clears STATUS with 0x001F and leaves ``irq`` at 1 for good.
      - serious

@@ -1,15 +1,17 @@
 ECO 2
 =====
 
-Release 2.1 is release 2.0 with the three registers REVISION, RANGE and
-RANGE_IRQ_ENABLE added (see the Registers section of :doc:`interface`). It
-is made as an engineering change order, ECO 2, on release 2.0's routed
-database. Release 2.0's RTL and scripts stay as they are, so ``make`` still
-rebuilds release 2.0's database unchanged. The RTL change is eco/rtl.patch,
-which ``make eco2-sources`` applies to a copy of the RTL in build/eco2/rtl,
-and the testbench change is eco/tb.patch, applied to a copy of tb/ in
-build/eco2/tb. The ECO's sign-off configuration is
-signoff/sic_chip_eco2.toml, with the chip's limits and goals of its own.
+ECO 2 was the first way to build release 2.1: release 2.0's routed database
+with the three registers REVISION, RANGE and RANGE_IRQ_ENABLE added by an
+engineering change order. Release 2.1 is now a new layout of release 2.0's
+flow on the patched RTL, which also repairs three defects of the sample
+ports (:doc:`release`), so ``make`` no longer runs the ECO. Its scripts stay
+in eco/ outside the build and CI, and they run as this page describes at
+commit d697274, where the RTL change was eco/rtl.patch (now
+release_2_1/rtl.patch), the testbench change eco/tb.patch, the sources were
+made by ``make eco2-sources`` in build/eco2, and the configuration was
+signoff/sic_chip_eco2.toml (now eco/sic_chip_eco2.toml). ECO 2 was never
+signed off. The records of its development runs are in runs/eco2.rst.
 
 The change
 ----------
