@@ -37,6 +37,17 @@ files = ["tests/entry_reset/entry_reset_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+assert_edge=1", "+assert_edge=4"]
 
+# The reset phase bench: RESET written with 0x0002 or 0x0003 so that the
+# request falls on each of the four clk edges of an sclk cycle and the reset
+# takes byte 0, 1, 7, 14, 15 or 16 of an output frame, and with 0x0001 at
+# byte 7. out_* may change only in the time step of a rising sclk edge, and
+# the cut frame and the whole frames after each reset are checked.
+[[extra_bench]]
+top = "reset_phase_tb"
+files = ["tests/reset_phase/reset_phase_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+reset=2", "+reset=3"]
+
 # The Q output left out of the range event, a clear that wins over an event
 # in the same cycle, and RANGE_IRQ_ENABLE resetting to 1, each planted in
 # the patched RTL
@@ -51,6 +62,14 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/range_enable_reset.patch"
 fails = "bench"
+
+# The ports' SCLK reset synchronizer taking the RESET bit 1 request from its
+# clk register again, planted in the patched RTL; the reset phase bench
+# sees the outputs cleared between sclk edges
+[[fault]]
+patch = "tests/faults/sclk_reset_unsynchronized.patch"
+command = "tests/reset_phase/run.sh build/reset_phase/fault build/r21/rtl"
+says = "between sclk edges"
 
 # Power of release 2.1 on the workload run of the bench, with no window, as
 # release 2.0 was measured

@@ -470,7 +470,7 @@ module reset_phase_tb #(
     wait_until_sclk(period_start + JUDGE_SCLK);
     bytes_expected = value[1] ? cut_byte : FRAME_BYTES;
     judge_period(capture, d, bytes_expected);
-    $display("BENCH %s: request at clk edge %0d in sclk cycle %0d, output frame launched at edge %0d, %0d bytes expected: %s",
+    $display("BENCH %s: request at clk edge %0d in sclk cycle %0d, output frame launched at edge %0d, %0d of 16 bytes expected: %s",
              trial_name, request_edge, cut_edge - CUT_EDGES, launch, bytes_expected,
              (failures == failures_before) ? "pass" : "FAIL");
   endtask
@@ -519,7 +519,7 @@ module reset_phase_tb #(
     end
 
     trial_name = "end";
-    $display("BENCH %0d trials, %0d changes between sclk edges, %0d cycles whose samples disagree, %0.0f us of chip time",
+    $display("BENCH %0d trials, %0d output changes outside the time step of an sclk edge, %0d cycles whose samples disagree, %0.0f us of chip time",
              trials, between_edges, disagreements, $realtime / 1000.0);
     if (failures != 0) begin
       $display("BENCH FAIL: %0d failures", failures);
