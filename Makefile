@@ -6,7 +6,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/sic_chip.toml
 
-.PHONY: all ci ci-function ci-function-r21 bench mutants gate-edges gate-edges-selftest
+.PHONY: all ci ci-function ci-function-r21 bench mutants gate-edges gate-edges-selftest reset-phase \
+	reset-phase-selftest
 
 all: place
 
@@ -31,6 +32,16 @@ gate-edges:
 gate-edges-selftest:
 	@mkdir -p build/gate_edges
 	set -o pipefail; tests/gate_edges/selftest.sh build/gate_edges/selftest 2>&1 | tee build/gate_edges/selftest.log
+
+# Reset phase bench with Verilator alone on release 2.1's RTL, and on the
+# RTL before the repair of the sample ports, which it must fail
+reset-phase: r21-sources
+	@mkdir -p build/reset_phase
+	set -o pipefail; tests/reset_phase/run.sh build/reset_phase/bench build/r21/rtl 2>&1 | tee build/reset_phase/bench.log
+
+reset-phase-selftest:
+	@mkdir -p build/reset_phase
+	set -o pipefail; tests/reset_phase/selftest.sh build/reset_phase/selftest 2>&1 | tee build/reset_phase/selftest.log
 
 # Bench, coverage and mutants as CI runs them, with the long-history case as
 # the configuration's extra bench in coverage and mutants
