@@ -189,6 +189,11 @@ def qpsk_reference(rng, count, amplitude=1100, noise=60):
     return [(int(i), int(q)) for i, q in values]
 
 
+def tone_reference(count, amplitude=1500, frequency=0.011):
+    phase = 2 * np.pi * frequency * np.arange(count)
+    return [(int(round(amplitude * np.cos(p))), int(round(amplitude * np.sin(p)))) for p in phase]
+
+
 def random_paths(rng, direct_gain=0.5):
     paths = []
     for channel in range(model.CHANNELS):
@@ -205,10 +210,12 @@ def random_paths(rng, direct_gain=0.5):
 class Traffic:
     """Reference and echo source for a case."""
 
-    def __init__(self, seed, direct_gain=0.5, noise=8.0, count=64):
+    def __init__(self, seed, direct_gain=0.5, noise=8.0, count=64, references=None, paths=None):
         self.rng = np.random.default_rng(seed)
-        self.references = qpsk_reference(self.rng, count)
-        self.echo = Echo(self.rng, random_paths(self.rng, direct_gain), noise)
+        self.references = qpsk_reference(self.rng, count) if references is None else references
+        if paths is None:
+            paths = random_paths(self.rng, direct_gain)
+        self.echo = Echo(self.rng, paths, noise)
         self.index = 0
 
     def next(self, send_reference=True):
@@ -875,6 +882,72 @@ def case_range_rails(release="2.1"):
     return stim
 
 
+# Frame FIFO overrun after an idle CLK side
+#
+# Frame 0 of the burst finds the CLK side idle and takes the waiting
+# prediction, entries 1 to 4 fill the frame FIFO and entries 5 to 8 are
+# dropped. Pass set 4's prediction then arrives with the count at 1 and the
+# tag of frame 9, so only the rule that the latest entry was written keeps
+# frame 9 from taking it. The reference is a tone, so that the filter
+# predicts after a few frames and cancels again soon after the burst.
+BURST_TRAINING = 6
+BURST_TRAINING_SPACING = 2200
+BURST_SPACING = (36, 50, 41, 38, 47, 36, 44, 50)
+BURST_STATUS_AT = 8600
+BURST_RESUME_AT = 10800
+BURST_AFTER = 3
+
+
+def case_drop_burst(release="2.1"):
+    stim = Stimulus("drop_burst", release)
+    rng = np.random.default_rng(1111)
+    paths = [[(int(rng.integers(0, 2)), rng.uniform(0.5, 1.0) * np.exp(1j * rng.uniform(0, 2 * np.pi)))]
+             for _ in range(model.CHANNELS)]
+    traffic = Traffic(1111, references=tone_reference(64), paths=paths, noise=6.0)
+    stim.reset()
+    stim.idle(20)
+    stim.write(model.REG_STEP, 0x2000)
+
+    # training at the least safe spacing, once the memories are cleared
+    stim.idle(300)
+    stim.mark()
+    for period in range(BURST_TRAINING):
+        reference, received = traffic.next()
+        stim.transfer(received, [reference], after=None if period == 0 else BURST_TRAINING_SPACING)
+
+    # nine frames 36 to 50 cycles apart, the first once the CLK side is idle
+    stim.mark()
+    for frame in range(len(BURST_SPACING) + 1):
+        reference, received = traffic.next()
+        after = BURST_TRAINING_SPACING if frame == 0 else BURST_SPACING[frame - 1]
+        stim.transfer(received, [reference], after=after)
+    burst_start = stim.last_receive - sum(BURST_SPACING)
+
+    # LATE of entries 1 to 4, read once pass set 4 has started
+    stim.idle(burst_start + BURST_STATUS_AT - stim.now)
+    stim.read(model.REG_STATUS)
+    stim.write(model.REG_STATUS, 0x001F)
+
+    # frame 9, late, once pass set 4's prediction has arrived
+    stim.mark()
+    reference, received = traffic.next()
+    stim.transfer(received, [reference], after=BURST_RESUME_AT - sum(BURST_SPACING))
+    stim.until(400)
+    stim.read(model.REG_STATUS)
+    stim.write(model.REG_STATUS, 0x001F)
+
+    # frames at the normal rate
+    stim.mark()
+    for _ in range(BURST_AFTER):
+        reference, received = traffic.next()
+        stim.transfer(received, [reference], after=PERIOD)
+    stim.until(400)
+    stim.read(model.REG_STATUS)
+    stim.idle(100)
+    stim.finish()
+    return stim
+
+
 # Long case, the sign-off's extra bench
 #
 # A reference sample reaches engine 1's half of the history (taps 2,048 to
@@ -939,12 +1012,16 @@ RANGE_CASES = {
     "range_rails": case_range_rails,
 }
 
+PORT_CASES = {
+    "drop_burst": case_drop_burst,
+}
+
 
 def case_names(release):
     """Every case of a release, the extra bench's last."""
     names = list(CASES)
     if release == "2.1":
-        names += list(RANGE_CASES)
+        names += list(RANGE_CASES) + list(PORT_CASES)
     return names + list(LONG_CASES)
 
 
@@ -1039,10 +1116,37 @@ def check_range_rails(chip):
         raise SystemExit(f"gen_vectors: case range_rails misses {sorted(missing)}")
 
 
+def check_drop_burst(stim, chip, outputs):
+    """The burst must drop four entries and leave the next frame late, and
+    the count-and-tag rule must serve that frame pass set 4's prediction."""
+    frames = chip.frames
+    dropped = [index for index, frame in enumerate(frames) if frame.get("dropped")]
+    if len(dropped) != 4:
+        raise SystemExit(f"gen_vectors: case drop_burst drops {len(dropped)} entries, not 4")
+    index = dropped[-1] + 1
+    frame = frames[index]
+    starts = {serial: zero_step for kind, serial, _, zero_step in chip.log if kind == "start"}
+    received = list(zip(frame["received"][0::2], frame["received"][1::2]))
+    if not (frame["flags"]["late"] and frame["flags"]["overrun"] and starts[frame["serial"]]
+            and frame["output"] == received):
+        raise SystemExit("gen_vectors: case drop_burst: the frame after the burst is not late with its output d")
+    later = frames[index + 1:]
+    if len(later) != BURST_AFTER or any(later_frame["flags"]["late"] for later_frame in later):
+        raise SystemExit("gen_vectors: case drop_burst: a frame at the normal rate is late")
+    stale = model.SicChip(2, model.Variant(kept="count"), release=stim.release)
+    stale_outputs, _ = stale.run(stim.ops)
+    entry = dropped[0] - 1
+    if (stale.frames[index]["flags"]["late"] or stale.frames[index]["prediction"] != stale.predictions[entry]
+            or stale_outputs[index] == outputs[index]):
+        raise SystemExit("gen_vectors: case drop_burst: the count-and-tag rule does not serve "
+                         "the frame after the burst the prediction of the last written entry")
+
+
 def build(name, release="2.0"):
     cases = {**CASES, **LONG_CASES}
     if release == "2.1":
         cases.update(RANGE_CASES)
+        cases.update(PORT_CASES)
     if name not in cases:
         raise SystemExit(f"gen_vectors: release {release} has no case {name}")
     stim = cases[name](release)
@@ -1055,6 +1159,8 @@ def build(name, release="2.0"):
         raise SystemExit(f"gen_vectors: case {name} is not valid: {error}")
     if name == "range_rails":
         check_range_rails(chip)
+    if name == "drop_burst":
+        check_drop_burst(stim, chip, outputs)
     if name == "saturation":
         stats = chip.stats
         for key in ("coeff_saturations", "pred_saturations", "out_saturations"):

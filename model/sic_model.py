@@ -68,7 +68,7 @@ class Variant:
 
     def __init__(self, normalizer="max", dither="pair", prediction="updated",
                  primed="zero", broken="discard", range_event="output",
-                 range_reset="rst_n", range_enable="register"):
+                 range_reset="rst_n", range_enable="register", kept="written"):
         assert normalizer in ("max", "pg")
         assert dither in ("pair", "full", "none")
         assert prediction in ("updated", "old")
@@ -77,6 +77,7 @@ class Variant:
         assert range_event in ("output", "clip")
         assert range_reset in ("rst_n", "bits")
         assert range_enable in ("register", "status_bit5")
+        assert kept in ("written", "count")
         self.normalizer = normalizer
         self.dither = dither
         self.prediction = prediction
@@ -85,12 +86,14 @@ class Variant:
         self.range_event = range_event
         self.range_reset = range_reset
         self.range_enable = range_enable
+        self.kept = kept
 
     def __repr__(self):
         return (f"Variant(normalizer={self.normalizer!r}, dither={self.dither!r}, "
                 f"prediction={self.prediction!r}, primed={self.primed!r}, "
                 f"broken={self.broken!r}, range_event={self.range_event!r}, "
-                f"range_reset={self.range_reset!r}, range_enable={self.range_enable!r})")
+                f"range_reset={self.range_reset!r}, range_enable={self.range_enable!r}, "
+                f"kept={self.kept!r})")
 
 
 CHIP = Variant()
@@ -746,6 +749,7 @@ class SicChip:
         self.flying = []
         self.prediction_fifo = []
         self.outstanding = 0
+        self.latest_written = False
         self.primed = True
 
     def _clear_sclk(self):
@@ -775,10 +779,20 @@ class SicChip:
             self.flying.append(Prediction((entry.number + 1) & 3, entry.serial,
                                           entry.predictions, entry.landing))
 
+    def _stale_rule(self):
+        """'count' keeps a prediction on the count and the tag alone, as in
+        release 2.0; 'written' also needs the latest entry to be written."""
+        if self.release == "2.0":
+            return "count"
+        return self.core.variant.kept
+
     def _drop_stale(self):
         # Keep only the prediction of the latest written entry for the next frame
+        # In release 2.1 a dropped entry since then voids it, because after
+        # 4m dropped entries an older prediction carries the next frame's tag.
+        written = self.latest_written or self._stale_rule() == "count"
         while self.prediction_fifo and (self.prediction_fifo[0].tag != self.number
-                                        or self.outstanding != 1):
+                                        or self.outstanding != 1 or not written):
             self.prediction_fifo.pop(0)
             self.outstanding = max(0, self.outstanding - 1)
 
@@ -900,7 +914,9 @@ class SicChip:
         elif self.prediction_fifo and self.prediction_fifo[0].tag == self.number:
             prediction = self.prediction_fifo.pop(0)
             self.outstanding -= 1
-            if prediction.serial != serial - 1:
+            # Only the count-and-tag variant of release 2.1 serves an aliased prediction
+            aliased = prediction.serial != serial - 1
+            if aliased and not (self.release == "2.1" and self._stale_rule() == "count"):
                 raise CaseError(
                     f"frame {serial} would take the prediction of pass set "
                     f"{prediction.serial} through tag aliasing")
@@ -928,6 +944,7 @@ class SicChip:
 
         if len(self.pending) >= FRAME_FIFO_DEPTH:
             self.overrun_pending = True
+            self.latest_written = False
             self.frames[-1]["dropped"] = True
         else:
             arrival = [time.plus(at[0], 0, time.variable(*timing.entry_crossing))]
@@ -935,6 +952,7 @@ class SicChip:
             self._schedule(entry)
             self.pending.append(entry)
             self.outstanding += 1
+            self.latest_written = True
             self.abort_pending = False
             self.overrun_pending = False
 

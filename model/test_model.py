@@ -644,6 +644,96 @@ def prompt_flags():
     return timing
 
 
+# Release 2.1 sample ports
+
+
+def burst_outcome(release, frames, variant=model.CHIP):
+    """After an idle CLK side, a burst of frames 40 cycles apart and one
+    frame once every prediction has arrived. Returns that frame, the chip
+    and the text of a CaseError, if any."""
+    stim = gen_vectors.Stimulus("burst", release)
+    references = tone(frames + 3, frequency=0.011)
+    received = [[x[1], -x[0]] * 4 for x in references]
+    stim.reset()
+    stim.idle(20)
+    stim.transfer(received[0], [references[0]])
+    stim.transfer(received[1], [references[1]], after=gen_vectors.PERIOD)
+    for frame in range(frames):
+        stim.transfer(received[2 + frame], [references[2 + frame]],
+                      after=gen_vectors.PERIOD if frame == 0 else 40)
+    stim.transfer(received[-1], [references[-1]], after=11000 - 40 * (frames - 1))
+    stim.idle(300)
+    stim.end()
+    chip = model.SicChip(2, variant, release=release)
+    try:
+        chip.run(stim.ops)
+    except model.CaseError as error:
+        return None, chip, str(error)
+    return chip.frames[-1], chip, None
+
+
+def test_dropped_entries(variant=model.CHIP):
+    """Bursts of 5 to 13 frames: the frame after one is late exactly when an
+    entry was dropped, and release 2.0 rejects the bursts whose stale
+    prediction carries the next frame's tag."""
+    wrong = []
+    outcomes = []
+    for frames in range(5, 14):
+        frame, chip, _ = burst_outcome("2.1", frames, variant)
+        starts = {serial: zero_step for kind, serial, _, zero_step in chip.log if kind == "start"}
+        dropped = sum(1 for other in chip.frames if other.get("dropped"))
+        received = list(zip(frame["received"][0::2], frame["received"][1::2]))
+        if frames == 5:
+            good = (not dropped and not frame["flags"]["late"]
+                    and frame["prediction"] == chip.predictions[frame["serial"] - 1])
+        else:
+            good = (dropped == frames - 5 and frame["flags"]["late"] and frame["flags"]["overrun"]
+                    and frame["output"] == received and starts[frame["serial"]])
+        outcomes.append(f"{frames}: {'late' if frame['flags']['late'] else 'on time'}")
+        if not good:
+            wrong.append(f"burst of {frames}")
+
+        # release 2.0 keeps its rule and rejects the aliased take
+        old, _, error = burst_outcome("2.0", frames)
+        if frames % 4 == 1 and frames > 5:
+            if error is None or "tag aliasing" not in error:
+                wrong.append(f"release 2.0 accepts the burst of {frames}")
+        elif error is not None or old["flags"] != frame["flags"] or old["output"] != frame["output"]:
+            wrong.append(f"release 2.0 differs on the burst of {frames}")
+    detail = "frame after the burst " + ", ".join(outcomes)
+    if wrong:
+        detail += "; wrong: " + ", ".join(wrong)
+    else:
+        detail += "; release 2.0 rejects 9 and 13"
+    return not wrong, detail
+
+
+def test_drop_burst_case(variant=model.CHIP):
+    """Case drop_burst: frame 9 late with its output d, LATE and OVERRUN
+    read, and cancellation before the burst and again after it."""
+    stim, chip, outputs, reads = run_case(gen_vectors.case_drop_burst, variant)
+    frames = chip.frames
+    starts = {serial: zero_step for kind, serial, _, zero_step in chip.log if kind == "start"}
+    status = [value for _, value in reads_in_order(stim, reads, model.REG_STATUS)]
+    first = next(index for index, frame in enumerate(frames) if frame.get("dropped")) - 5
+    resumed = frames[first + 9]
+    received = list(zip(resumed["received"][0::2], resumed["received"][1::2]))
+
+    def cancellation(frame):
+        return db(power(list(zip(frame["received"][0::2], frame["received"][1::2])))
+                  / max(power(frame["output"]), 1e-9))
+
+    before = cancellation(frames[first])
+    after = [cancellation(frame) for frame in frames[first + 11:]]
+    passed = (status == [0x0001, 0x0011, 0x0000] and resumed["flags"]["late"]
+              and resumed["output"] == received and starts[resumed["serial"]]
+              and before >= 20 and len(after) == 2 and min(after) >= 20)
+    return passed, (f"STATUS reads {', '.join(f'0x{value:04x}' for value in status)}; frame 9 late: "
+                    f"{resumed['flags']['late']}, output d: {resumed['output'] == received}, zero step: "
+                    f"{starts[resumed['serial']]}; frame 0 cancelled {before:.1f} dB, frames 11 and 12 "
+                    + " and ".join(f"{value:.1f}" for value in after) + " dB")
+
+
 # Threshold and floor sweep
 
 
@@ -720,6 +810,12 @@ TESTS = [
      ("RANGE enabled by IRQ_ENABLE bit 5", lambda: test_legacy_firmware(model.Variant(range_enable="status_bit5")))),
     ("RANGE timing proof", test_range_timing_proof,
      ("RANGE and irq set at the take", lambda: test_range_timing_proof(prompt_flags()))),
+    ("dropped entries", test_dropped_entries,
+     ("a prediction kept on the count and the tag alone",
+      lambda: test_dropped_entries(model.Variant(kept="count")))),
+    ("case drop_burst", test_drop_burst_case,
+     ("a prediction kept on the count and the tag alone",
+      lambda: test_drop_burst_case(model.Variant(kept="count")))),
     ("vectors current, release 2.0", lambda: test_vectors_current("2.0"), None),
     ("vectors current, release 2.1", lambda: test_vectors_current("2.1"), None),
 ]
