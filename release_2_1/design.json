@@ -64,7 +64,7 @@
       "+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +cases=tests/cases/release_2_1",
       "+test=spi_timing +seed=3 +cases=tests/cases/release_2_1",
       "+test=test_mode +seed=4 +cases=tests/cases/release_2_1",
-      "+test=vectors +case=range_registers,range_legacy_firmware,range_rails +cases=tests/cases/release_2_1",
+      "+test=vectors +case=range_registers,range_legacy_firmware,range_rails,drop_burst +cases=tests/cases/release_2_1",
       "+test=range_race +seed=14 +cases=tests/cases/release_2_1"
     ]
   },
