@@ -52,6 +52,12 @@ fails = "bench"
 patch = "tests/faults/range_enable_reset.patch"
 fails = "bench"
 
+# A prediction kept on the count and the tag alone, which serves the frame
+# after a burst of 4m dropped entries an older entry's prediction
+[[fault]]
+patch = "tests/faults/stale_prediction.patch"
+fails = "bench"
+
 # Power of release 2.1 on the workload run of the bench, with no window, as
 # release 2.0 was measured
 [power]
