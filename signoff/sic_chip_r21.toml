@@ -72,6 +72,12 @@ patch = "tests/faults/sclk_reset_unsynchronized.patch"
 command = "tests/reset_phase/run.sh build/reset_phase/fault build/r21/rtl"
 says = "between sclk edges"
 
+# A prediction kept on the count and the tag alone, which serves the frame
+# after a burst of 4m dropped entries an older entry's prediction
+[[fault]]
+patch = "tests/faults/stale_prediction.patch"
+fails = "bench"
+
 # Power of release 2.1 on the workload run of the bench, with no window, as
 # release 2.0 was measured
 [power]
