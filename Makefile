@@ -15,6 +15,7 @@ include flow/Makefile.inc
 include signoff/checks.inc
 include flow/back.inc
 include release_2_1/release.inc
+include tests/release_skew/release_skew.inc
 
 # Run the bench on the RTL through sign-off
 bench:

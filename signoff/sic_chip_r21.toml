@@ -37,6 +37,18 @@ files = ["tests/entry_reset/entry_reset_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+assert_edge=1", "+assert_edge=4"]
 
+# The release skew bench: RESET bit 0 while frames flow, at each sclk offset
+# from -10 to +9 of an entry write, with the first stage of a reset
+# synchronizer on sclk held one edge late at each release. A module bound
+# into the kit's flop cell finds those stages by path and clock, and each
+# run picks which of the ones in reset are late. After every reset at most
+# one frame may be late, and cancellation must resume.
+[[extra_bench]]
+top = "release_skew_tb"
+files = ["tests/release_skew/release_skew_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+late=1", "+late=2"]
+
 # The Q output left out of the range event, a clear that wins over an event
 # in the same cycle, and RANGE_IRQ_ENABLE resetting to 1, each planted in
 # the patched RTL
@@ -51,6 +63,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/range_enable_reset.patch"
 fails = "bench"
+
+# The frame FIFO's write side released by a reset synchronizer of its own,
+# apart from the prediction FIFO's read side and the output port's count
+[[fault]]
+patch = "tests/faults/split_fifo_reset.patch"
+command = "tests/release_skew/run.sh build/release_skew/fault build/r21/rtl"
+says = "resets stopped cancellation"
 
 # Power of release 2.1 on the workload run of the bench, with no window, as
 # release 2.0 was measured
