@@ -7,6 +7,7 @@ package release_skew_state;
   int unsigned late_choice = 0;
   string entered [$];
   string held_late [$];
+  string hold_errors [$];
   int sclk_first_stages = 0;
 endpackage
 
@@ -69,6 +70,7 @@ module release_delay (
   // The rank among the stages that entered this reset picks the bit of the
   // choice. The force is lifted at the falling edge after that second
   // edge, so the next stage takes 1 at the third edge instead of the second.
+  // The stage must then read 1, which shows that the force held its net.
   always @(posedge clear_n) begin
     int rank;
     bit known;
@@ -79,12 +81,14 @@ module release_delay (
       else if (entered[i] < path) rank++;
     end
     if (armed && known && rank < 32 && late_choice[rank]) begin
-      held_late.push_back(path);
       force sg13g2_dfrbpq_1.Q = 1'b0;
       @(posedge clk);
       @(posedge clk);
       @(negedge clk);
       release sg13g2_dfrbpq_1.Q;
+      #(1.0);
+      if (sg13g2_dfrbpq_1.Q === 1'b1) held_late.push_back(path);
+      else hold_errors.push_back(path);
     end
   end
 
@@ -123,6 +127,7 @@ module release_skew_tb;
   localparam int STATUS_READ_SCLK = 600;
   localparam int RESET_SCLK = 12;
   localparam int RESET_POLLS = 20;
+  localparam int RELEASE_WAIT_SCLK = 16;
 
   // Register map
   localparam logic [6:0] REG_STATUS = 7'h05;
@@ -343,6 +348,14 @@ module release_skew_tb;
     end
   end
 
+  // Send the frames of the run
+  bit frames_go = 1'b0;
+
+  initial begin : frame_driver
+    wait (frames_go);
+    for (int k = 0; k < frames_total; k++) send_frame(k);
+  end
+
   // Send receive frame k with its reference frame in its first three cycles
   task automatic send_frame(int frame);
     logic [127:0] d;
@@ -428,6 +441,7 @@ module release_skew_tb;
     #(write_start - $realtime);
     entered.delete();
     held_late.delete();
+    hold_errors.delete();
     armed = 1'b1;
     spi_write(REG_RESET, 16'h0001);
     reset_ended = 1'b0;
@@ -438,6 +452,14 @@ module release_skew_tb;
     if (!reset_ended) fail($sformatf("offset %0d: RESET did not clear after %0d polls", offset, RESET_POLLS));
     armed = 1'b0;
   endtask
+
+  // Count the stages that the choice holds late
+  function automatic int chosen(int stages);
+    int count;
+    count = 0;
+    for (int i = 0; i < stages && i < 32; i++) count += late_choice[i];
+    return count;
+  endfunction
 
   // Read the flags of frame k's entry and clear them
   task automatic read_flags(int frame);
@@ -499,6 +521,10 @@ module release_skew_tb;
   // next round's first.
   task automatic run_rounds();
     int rounds;
+    string name_last;
+    string line_last;
+    int first_last;
+    int frames_last;
     rounds = 1 + OFFSET_LAST - OFFSET_FIRST + 1;
     frames_total = START_FRAMES + (rounds - 1) * ROUND_FRAMES + 1;
     if (frames_total > FRAMES_MAX) fail("too many frames");
@@ -508,46 +534,42 @@ module release_skew_tb;
     wait_sclk(8);
     frames_start = sclk_rises - 1 + FIRST_FRAME_SCLK;
 
-    fork
-      begin : frame_driver
-        for (int k = 0; k < frames_total; k++) send_frame(k);
-      end
-      begin : host
-        string name_last;
-        string line_last;
-        int first_last;
-        int frames_last;
-        for (int round = 0; round < rounds; round++) begin
-          string name;
-          string line;
-          int offset;
-          int first;
-          int frames;
-          first = (round == 0) ? 0 : START_FRAMES + (round - 1) * ROUND_FRAMES;
-          frames = (round == 0) ? START_FRAMES : ROUND_FRAMES;
-          offset = OFFSET_FIRST + round - 1;
-          line = "";
-          if (round == 0) begin
-            name = "start";
-          end else begin
-            name = $sformatf("offset %0d", offset);
-            reset_at(first, offset);
-            if (entered.size() == 0)
-              fail($sformatf("%s: no reset synchronizer on sclk entered the reset", name));
-            line = $sformatf("%0d of %0d synchronizers on sclk in reset, %0d with a late first stage", entered.size(),
-                             sclk_first_stages, held_late.size());
-            foreach (held_late[i]) line = {line, (i == 0) ? ": " : ", ", held_late[i]};
-            judge_round(first_last, frames_last, name_last, line_last);
-          end
-          for (int j = 0; j < frames; j++) read_flags(first + j);
-          name_last = name;
-          line_last = line;
-          first_last = first;
-          frames_last = frames;
-        end
+    frames_go = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      string name;
+      string line;
+      int offset;
+      int first;
+      int frames;
+      first = (round == 0) ? 0 : START_FRAMES + (round - 1) * ROUND_FRAMES;
+      frames = (round == 0) ? START_FRAMES : ROUND_FRAMES;
+      offset = OFFSET_FIRST + round - 1;
+      line = "";
+      if (round == 0) begin
+        name = "start";
+      end else begin
+        name = $sformatf("offset %0d", offset);
+        reset_at(first, offset);
+        wait_sclk(RELEASE_WAIT_SCLK);
+        if (entered.size() == 0)
+          fail($sformatf("%s: no reset synchronizer on sclk entered the reset", name));
+        if (hold_errors.size() != 0)
+          fail($sformatf("%s: first stage %s did not read 1 after its late release", name, hold_errors[0]));
+        if (held_late.size() != chosen(entered.size()))
+          fail($sformatf("%s: %0d first stages held late, %0d chosen", name, held_late.size(),
+                         chosen(entered.size())));
+        line = $sformatf("%0d of %0d synchronizers on sclk in reset, %0d with a late first stage", entered.size(),
+                         sclk_first_stages, held_late.size());
+        foreach (held_late[i]) line = {line, (i == 0) ? ": " : ", ", held_late[i]};
         judge_round(first_last, frames_last, name_last, line_last);
       end
-    join
+      for (int j = 0; j < frames; j++) read_flags(first + j);
+      name_last = name;
+      line_last = line;
+      first_last = first;
+      frames_last = frames;
+    end
+    judge_round(first_last, frames_last, name_last, line_last);
 
     if (rounds_failed != 0) begin
       $display("BENCH %0d resets, %0d frames, %0.0f us of chip time", rounds - 1, frames_total, $realtime / 1000.0);
