@@ -12,12 +12,8 @@ package release_skew_state;
 endpackage
 
 // Late first stage of a reset synchronizer
-// Bound into every flop cell of the kit's type. Only the first stage of a
-// reset synchronizer clocked by sclk acts: while the bench has armed it,
-// such a stage registers when its clear is asserted, and at the release it
-// holds its output at 0 through the second sclk edge when its bit of the
-// choice is set, as a first stage that resolves one edge late would. Its
-// own path and its clock are found at run time, so no instance is named.
+// Only the first stage of a reset synchronizer on sclk acts, found by its
+// path and its clock at run time, so that no instance of the RTL is named.
 module release_delay (
   input wire clk,
   input wire clear_n
