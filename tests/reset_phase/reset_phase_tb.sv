@@ -62,9 +62,15 @@ module reset_phase_tb #(
   logic [3:0] scan_in;
   wire [3:0] scan_out;
 
+  // Pass ENGINES only where run.sh asks, because the flat netlists of the
+  // mutants check have no parameter
+`ifdef RESET_PHASE_SET_ENGINES
   sic_chip #(
     .ENGINES(ENGINES)
   ) dut (
+`else
+  sic_chip dut (
+`endif
     .clk(clk),
     .sclk(sclk),
     .rst_n(rst_n),

@@ -62,7 +62,7 @@ for engines in "${engine_counts[@]}"; do
     start=$(date +%s)
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
-        --Mdir "$obj" --top-module reset_phase_tb -GENGINES="$engines" -o bench -j 3 \
+        --Mdir "$obj" --top-module reset_phase_tb -GENGINES="$engines" -DRESET_PHASE_SET_ENGINES -o bench -j 3 \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=" \
         tests/long_history/cells.sv "${sram[@]}" "${design[@]}" "$bench" "$probe" \
         > "$out/engines_$engines/build.log" 2>&1 \
