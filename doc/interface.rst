@@ -8,8 +8,10 @@ is in :doc:`processing`.
 
 The page specifies release 2.0 and release 2.1. Release 2.1 adds the
 registers REVISION, RANGE and RANGE_IRQ_ENABLE at addresses that release 2.0
-leaves unmapped, and nothing else at the pins changes. Text that holds for
-release 2.1 alone says so.
+leaves unmapped. Text that holds for release 2.1 alone says so. Release 2.0
+also differs in three behaviours of the sample ports, which Sample ports of
+release 2.0 (at the end of Resets) gives in full. Everything else on this
+page holds for both releases.
 
 Ports
 -----
@@ -85,7 +87,8 @@ Sample-port frames
 
 A byte is transferred in every ``sclk`` cycle in which its port's valid
 signal is 1. The frame signal is 1 with the first byte of a frame and 0 with
-the others. Values are sent most significant byte first.
+the others. The frame signal is ignored while valid is 0. Values are sent
+most significant byte first.
 
 .. list-table:: Receive frame (16 bytes on ``rx_*``)
    :header-rows: 1
@@ -119,41 +122,54 @@ The output frame has the layout of the receive frame, with e in place of d.
 Its 16 bytes leave on 16 consecutive ``sclk`` cycles with ``out_valid`` at 1,
 and ``out_frame`` is 1 with the first. Between frames ``out_valid``,
 ``out_frame`` and ``out_data`` are 0. The first output byte is launched at
-most 8 ``sclk`` cycles after the cycle in which the last byte of the receive
-frame is captured (3 cycles in this design).
+the third ``sclk`` edge after the edge that captures the last byte of the
+receive frame (at most 8).
 
 The receive frames set the sample rate. In every sample period the host
 sends one reference frame and one receive frame, and the reference frame must
 be complete before the last byte of the receive frame. The 16 bytes of a
 receive frame must arrive within 64 ``sclk`` cycles of its first byte, and
-receive frames must start at least 20 ``sclk`` cycles apart. Gaps in
-``rx_valid`` and ``ref_valid`` are allowed inside these bounds.
+receive frames must start at least 20 ``sclk`` cycles apart. The 20-cycle
+rule holds between frames that complete. A frame may break off another in
+any cycle. Gaps in ``rx_valid`` and ``ref_valid`` are allowed inside these
+bounds.
 
 Frame rules
 -----------
 
 The SCLK side numbers the receive frames with a two-bit frame number F,
 which is zero after an SCLK-domain reset and counts up by one with every
-complete receive frame. At the capture of the last byte of frame F:
+complete receive frame. Frame F is handled at its choice edge, the second
+``sclk`` edge after the edge that captures its last byte:
 
 1. The reference sample of the period is the last reference frame that
    completed since the end of the previous receive frame. If none completed,
    x is zero and the frame is marked missing. If more than one completed, the
    last is kept and the frame is marked doubled.
-2. The prediction is chosen. If the prediction FIFO was reset since the
-   previous frame (after any reset), the frame takes the primed prediction:
-   zero, marked primed, and not late. Otherwise, if the prediction at the head
-   of the FIFO carries the tag F, the frame takes it. Otherwise the frame is
-   late and takes zero.
+2. The prediction is chosen. A frame takes the primed prediction (zero,
+   marked primed, and not late) when the prediction FIFO's SCLK side is in
+   reset at its choice edge, or has been in reset at any time since the
+   previous frame's choice edge. Otherwise, if a prediction is kept for the
+   frame, the frame takes it. Otherwise the frame is late and takes zero.
 
-   The SCLK side counts the entries that it has written and whose predictions
-   have not yet come back. Predictions come back in the order of the entries.
-   A prediction that reaches the head of the FIFO is kept for the next frame
-   only if it belongs to the latest written entry (the count is 1) and carries
-   the tag of the next frame to complete. Every other prediction is dropped as
-   soon as it arrives, so a late prediction never serves a later frame, however
-   many frames arrive during one pass set. The count is cleared by every reset
-   of the FIFOs.
+   A frame whose last byte is captured one or two edges before the first
+   ``sclk`` edge at which the FIFOs' SCLK sides are held in reset (see Frame
+   entries during a FIFO reset) therefore takes the primed prediction. Its
+   output is d, it is not late, and its step is zero.
+
+   A prediction may serve only the frame that directly follows the frame of
+   its entry. The SCLK side counts the entries that it has written and whose
+   predictions have not yet come back, and notes whether its latest entry was
+   written or dropped on a full frame FIFO. Predictions come back in the order
+   of the entries. A prediction that reaches the head of the FIFO is kept for
+   the next frame only if it belongs to the latest entry (the count is 1),
+   that entry was written, and the prediction carries the tag of the next
+   frame to complete. Every other prediction is dropped as soon as it
+   arrives, so a late prediction never serves a later frame, however many
+   frames arrive during one pass set. After a dropped entry no earlier
+   prediction serves the next frame, so that frame is late. A prediction kept
+   for a frame that takes the primed prediction is dropped. The count is
+   cleared by every reset of the FIFOs.
 
 3. The output frame is formed and sent (see :doc:`processing`).
 4. The frame entry is written into the frame FIFO: the four errors, x, F and
@@ -164,8 +180,11 @@ complete receive frame. At the capture of the last byte of frame F:
 A frame is broken off when a byte with its frame signal at 1 arrives before
 the frame is complete. The broken frame is discarded (a receive frame gives
 no output and no entry, and F does not count), the new frame starts with that
-byte, and the abort flag is carried by the next entry. A valid byte with the
-frame signal at 0 outside a frame is ignored.
+byte, and the abort flag is carried by the next entry that is written. The
+flag waits from the second ``sclk`` edge after the edge that captures the
+byte that breaks the frame. A break captured at the edge of an entry write,
+or one or two edges before it, is therefore carried by the entry after that
+one. A valid byte with the frame signal at 0 outside a frame is ignored.
 
 The CLK side takes one entry at a time and runs its pass set (see
 :doc:`processing`). The step of every channel is zero for a late or primed
@@ -176,8 +195,11 @@ primed flag sets none.
 
 Both FIFOs are four entries deep. A pass set starts only after the previous
 one has finished, so entries wait in the frame FIFO when frames arrive closer
-than a pass set. The prediction FIFO cannot fill, because the SCLK side drops
-every prediction but the one that it expects.
+than a pass set. The prediction FIFO cannot fill while ``sclk`` runs,
+because the SCLK side drops every prediction but the one that it expects.
+``sclk`` may stop only while at most four pass sets are still to finish, for
+example from one pass set (8,400 ``clk`` cycles) after the last output frame.
+Otherwise reset the SCLK domain with RESET bit 1 once ``sclk`` runs again.
 
 SPI transactions
 ----------------
@@ -189,7 +211,8 @@ before the first rising edge, and ends with ``spi_cs_n`` rising, at least
 50 ns after the last falling edge. ``spi_cs_n`` must stay high for at least
 100 ns between transactions. Bits go most significant first. The first byte
 is the command: bit 7 is 1 for a read and 0 for a write, and bits 6 to 0 are
-the register address.
+the register address. Keep ``clk`` running whenever you use the SPI port.
+``spi_cs_n`` must be high when ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
