@@ -471,7 +471,9 @@ Resets
 ``rst_n`` is asserted asynchronously and released through a reset
 synchronizer in each clock domain. A RESET bit, once written to 1, stays 1
 until both sides of both FIFOs have been in reset for at least 3 cycles of
-their own clock and have released it again, and then clears itself. While it
+their own clock, and then clears itself. The CLK sides have left reset by
+then, and the SCLK sides leave it at the next ``sclk`` edge (see Frame
+entries during a FIFO reset). While it
 is 1, writes of 0 to it are ignored. Writing 3 resets both domains together.
 The register file, the SPI shifter and the write toggle are reset only by
 ``rst_n``, so the port stays usable during a RESET-bit reset, and you can poll
@@ -484,16 +486,21 @@ completes without sending its prediction if only the SCLK domain is reset.
 Entries in the frame FIFO are lost.
 
 After any reset the first complete receive frame takes the primed (zero)
-prediction with a zero step. Its output equals d, and no STATUS bit is set.
-In release 2.1 it sets a RANGE bit when d sits at a rail.
+prediction with a zero step (see Frame rules). Its output equals d, and it
+is not late. In release 2.1 it sets a RANGE bit when d sits at a rail.
 
 After a CLK-domain reset the sequencer clears the coefficient and history
-memories, which takes 1,100 CLK cycles. Entries wait in the frame FIFO during
-the clear. No port accepts a transfer while the logic behind it is in reset:
-bytes on ``rx_*`` and ``ref_*`` are ignored while the SCLK domain is in
-reset, and no output frame is sent. The sample ports accept bytes from the
+memories, which writes 1,024 words. Entries wait in the frame FIFO during the
+clear. An entry that waits is taken at the 1,027th ``clk`` edge after
+``rst_n`` rises, and at the 1,025th edge after the CLK side of a RESET-bit
+reset is released, about 10.0 us in both cases (see Gated edge counts in
+:doc:`power`). No port accepts a transfer while the logic behind it is in
+reset: bytes on ``rx_*`` and ``ref_*`` are ignored while the SCLK domain is
+in reset, and no output frame is sent. The sample ports accept bytes from the
 fourth ``sclk`` cycle after ``rst_n`` rises, and from the fourth ``sclk``
-cycle after an SCLK-domain reset by RESET bit 1 ends.
+cycle after the ``clk`` edge at which RESET bit 1 returns to 0. Bytes before
+the fourth cycle may be ignored, and a frame whose first byte is ignored is
+ignored whole.
 
 Frame entries during a FIFO reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,7 +508,8 @@ Frame entries during a FIFO reset
 The output port writes a frame's entry into the frame FIFO at the ``sclk``
 edge that launches byte 14 of the output frame, one cycle before the last
 byte. At that edge the waiting abort and overrun flags go into the entry and
-the output port clears them. While the FIFO's write side is in reset its
+the output port clears them. A break that starts to wait at that edge or
+later goes into the next entry (see Frame rules). While the FIFO's write side is in reset its
 pointers are held at zero, so it never reads full and the output port counts
 the entry as written, but the FIFO does not keep it. The entry is then lost,
 and so are the abort and overrun flags that were waiting for it, which no
@@ -509,7 +517,9 @@ later entry carries. Release 2.0 and release 2.1 behave the same.
 
 A RESET-bit reset starts at the CLK edge at which the register file raises
 its request, which is the edge after the write of RESET acts when no reset
-runs. Each reset holds the output port and the FIFOs as below.
+runs. The request reaches the SCLK side through a two-flop ``sclk``
+synchronizer, so every SCLK-side reset of a RESET bit is applied just after
+an ``sclk`` edge. Each reset holds the output port and the FIFOs as below.
 
 .. list-table::
    :header-rows: 1
@@ -522,27 +532,73 @@ runs. Each reset holds the output port and the FIFOs as below.
      - cannot occur, because the output port sends no frame
    * - RESET bit 1, alone or with bit 0
      - in reset on the same schedule as the FIFOs' SCLK sides, which clears
-       its waiting flags and cuts off the frame in progress
+       its waiting flags and cuts off the frame in progress at an ``sclk``
+       edge
      - cannot occur, as for ``rst_n``
    * - RESET bit 0 alone
      - keeps running, with its waiting flags
      - lost, with the waiting flags
 
-Under a RESET-bit reset the SCLK sides of both FIFOs are held in reset at
-the first five ``sclk`` edges after the reset starts, or six when the
-request falls in the setup window of the first acknowledge stage. Three
-edges pass before the acknowledgement leaves its synchronizer, the register
-file sees it and drops the request three CLK edges later (before the next
-``sclk`` edge), and the release synchronizer adds two edges. The CLK sides
-are held from the start of the reset to the second CLK edge after the
-request drops.
+Count the ``sclk`` edges from the start of a RESET-bit reset, so that edge 1
+is the first rising edge of ``sclk`` after the request rises. When the
+request falls in the setup window of the first synchronizer stage at edge 1,
+every ``sclk`` edge below comes one edge later. The SCLK sides of both
+FIFOs, the output port's count of outstanding entries and, for RESET bit 1,
+the sample ports share this schedule. The FIFOs' SCLK sides and the count
+come from one reset synchronizer, so they always leave reset at the same
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sclk`` edge
+     - SCLK side
+     - CLK side and register file
+   * - 1
+     - the first synchronizer stage takes the request
+     - the CLK sides are in reset from the request's ``clk`` edge
+   * - 2
+     - the synchronized request rises, and the SCLK sides enter reset just
+       after the edge
+     -
+   * - 3
+     - held in reset, and the FIFO reset acknowledge rises
+     - the acknowledge passes two ``clk`` synchronizer stages, and the
+       register file drops the request at the third ``clk`` edge after it,
+       before edge 4
+   * - 4, 5
+     - held in reset, and the synchronized request falls after edge 5
+     - the CLK sides leave reset at the second ``clk`` edge after the
+       request drops
+   * - 6
+     - held in reset, and the acknowledge falls
+     - RESET returns to 0 at the third ``clk`` edge after the acknowledge
+       falls, before edge 7
+   * - 7
+     - held in reset for the last time, released just after the edge
+     -
+   * - 8
+     - first edge out of reset, and the first edge at which the sample ports
+       capture a byte after RESET bit 1
+     -
+
+The SCLK sides are therefore held in reset at edges 3 to 7, and every output
+of the sample ports changes only after a rising edge of ``sclk``, also when
+an output frame is cut off. The edges were measured by simulation of release
+2.1's RTL at every ``clk`` edge of the ``sclk`` cycle for RESET = 1, 2 and 3,
+with ``sclk`` at a quarter of ``clk``. A simulation has no setup window, so
+the later schedule of edge 1 was not simulated.
 
 RESET bit 0 alone therefore loses an entry and the flags waiting for it when
 the reset starts shortly before the entry write. A reset that starts earlier
 has released the write side by the entry write, so the entry is written with
-the flags and waits in the FIFO through the memory clear. A reset that
-starts after the entry write finds the entry in the FIFO, where it is lost
-with the flags that it carries unless the CLK side has already taken it. An
+the flags and waits in the FIFO through the memory clear. A reset asserted
+in the cycle that ends with the entry write, or in the cycle before it, lets
+the entry be written before the write side enters reset, and a reset
+asserted later finds the entry in the FIFO. In both cases the entry is lost
+with the flags that it carries unless the CLK side has already taken it. The CLK side
+is in reset from the request's ``clk`` edge, so it cannot take the entry
+then. An
 idle CLK side takes an entry at the third ``clk`` edge after it is written
 (the fourth at some phases), and STATUS takes its flags at the next edge
 (RANGE, in release 2.1, one edge later). The register file asserts a RESET
@@ -557,13 +613,13 @@ and overrun flags of the entry come out as below, with the CLK side idle.
    * - cycle of the assertion
      - abort and overrun flags of the entry
      - RANGE events of the entry (release 2.1)
-   * - -6 or earlier
+   * - -8 or earlier
      - set in STATUS when the entry is taken after the clear
      - set when the entry is taken after the clear
-   * - -5
-     - set after the clear, or lost, as the first acknowledge stage resolves
+   * - -7
+     - set after the clear, or lost, as the first synchronizer stage resolves
      - set after the clear, or lost
-   * - -4 to 0
+   * - -6 to 0
      - lost
      - lost
    * - +1
@@ -576,13 +632,18 @@ and overrun flags of the entry come out as below, with the CLK side idle.
      - set in STATUS before the reset, and the entry's pass set is abandoned
      - set in RANGE before the reset
 
-The directed bench in tests/entry_reset checks the STATUS column in both
-releases. It resets the CLK domain at each ``sclk`` offset from -10 to +10
-cycles around the entry write of a frame with an abort waiting, in two runs
-that put the reset on the first and the last ``clk`` edge of its ``sclk``
-cycle, and checks STATUS and PASS_COUNT after the next entry. The RANGE
-column is derived from the one-edge lag of RANGE behind STATUS and is not
-checked by that bench.
+The directed bench in tests/entry_reset resets the CLK domain at each
+``sclk`` offset from -10 to +10 cycles around the entry write of a frame
+with an abort waiting, in two runs that put the reset on the first and the
+last ``clk`` edge of its ``sclk`` cycle, and checks STATUS and PASS_COUNT
+after the next entry. Its table of allowed outcomes is release 2.0's (see
+Sample ports of release 2.0). On release 2.1's RTL both runs give the
+STATUS column above: kept after the clear to -7, lost from -6 to 0, lost
+(first ``clk`` edge) and kept (last ``clk`` edge) at +1, and kept before the
+reset from +2. The bench therefore fails at -6 on release 2.1, where its
+table still allows only the outcome of release 2.0. The RANGE column is
+derived from the one-edge lag of RANGE behind STATUS and is not checked by
+that bench.
 
 Requests that meet
 ------------------
@@ -608,15 +669,13 @@ fixed as follows.
    * - a reference frame that completes in the cycle of the receive frame's last byte
      - counts for that period
    * - a receive frame on a full frame FIFO
-     - its output is sent, its entry is dropped with its own flags, and the next entry carries the overrun flag. In release 2.1 its outputs set no RANGE bit.
+     - its output is sent, its entry is dropped with its own flags, and the next entry carries the overrun flag. A waiting abort flag stays for the next written entry. The next frame is late (see Frame rules). In release 2.1 its outputs set no RANGE bit.
    * - a receive frame with no prediction (empty prediction FIFO)
      - late: its output equals d, and its pass set runs with a zero step
    * - a broken-off frame and the abort flag
      - the flag waits until an entry is written, and the broken frame does not end the period
    * - the history write of a pass set and its passes
      - the history is written before the first pass, so every pass of the set sees x[n]
-   * - a read whose value has not come back by the 16th falling edge of ``spi_sck``
-     - returns 0 (possible only with ``clk`` stopped)
    * - an SCLK-domain reset and reference frames received before it
      - the frames are forgotten
    * - a pass set that completes without sending its prediction (SCLK-domain reset)
@@ -629,6 +688,8 @@ fixed as follows.
      - the flags are cleared
    * - a CLK-domain reset that starts at the edge t at which an entry is taken, or at edge t + 1
      - a reset that starts at edge t loses the entry's STATUS bits and RANGE events. One that starts at edge t + 1 keeps its STATUS bits, and in release 2.1 loses its RANGE events, because the register that holds them for a cycle belongs to the CLK domain.
+   * - an SCLK-domain reset that starts at the edge t at which an entry is taken
+     - the entry is kept, its STATUS bits are set, and its pass set completes without sending
    * - a frame that completes during a CLK-domain reset
      - it may take the primed prediction, and then the next frame is late once
    * - a RESET bit written while ``sclk`` is stopped
@@ -636,6 +697,35 @@ fixed as follows.
 
 A receive frame that never completes has no time-out. It is discarded when
 the next frame starts.
+
+Sample ports of release 2.0
+---------------------------
+
+Release 2.0 has three behaviours of the sample ports that release 2.1
+repairs. The rest of this page gives release 2.1's behaviour. If you use a
+release 2.0 part, allow for the following:
+
+- After frames are dropped on a full frame FIFO, release 2.0 keeps a
+  prediction whose count is 1 and whose tag matches, even when the latest
+  entry was dropped. A burst of 4m + 1 frames with drops can therefore make
+  one frame take a stale prediction, made for a frame 4m periods earlier. Its
+  output is d minus that prediction, it is not late, and its pass set adapts
+  on that error.
+- Release 2.0 releases the two SCLK sides of the FIFOs from two separate
+  reset synchronizers. With a small probability they leave reset one
+  ``sclk`` edge apart, and when an entry is written between the two releases,
+  cancellation stays off until the next reset: every frame is late and
+  leaves uncancelled.
+- Release 2.0 applies a RESET-bit reset to the SCLK side at the ``clk`` edge
+  of the request, without the ``sclk`` synchronizer. The outputs of the
+  sample ports can then change between ``sclk`` edges, and a frame that
+  completes as the reset starts can leave with a mix of values. The SCLK
+  sides are held in reset from the request to edge 5 of the schedule in
+  Frame entries during a FIFO reset, two edges earlier than release 2.1
+  releases them, and the sample ports capture bytes from edge 6. In the table
+  of the entry's flags the rows up to 0 move by two cycles: set after the
+  clear from -6 or earlier, set or lost at -5, and lost from -4 to 0. The
+  rows from +1 on are the same.
 
 Test modes
 ----------
