@@ -18,9 +18,10 @@ run S1, and the open items are listed at the end. Release 2.0 stops each
 tap engine's clock between pass sets (:doc:`power`), which changes nothing
 at the pins, so the pinout of release 1.2 holds. The pad list and the
 board timing sheet are written from release 2.0's layout. Release 2.1 adds
-three registers (see Firmware on release 2.1 below). It is made as an
-engineering change order on release 2.0's layout and has not run to
-sign-off yet, so every figure in this guide is release 2.0's.
+three registers and repairs three behaviours of the sample ports (see
+Firmware on release 2.1 below). It is laid out anew with release 2.0's flow
+and has not run to sign-off yet, so every figure in this guide is release
+2.0's.
 
 Pinout
 ------
@@ -131,7 +132,11 @@ separate sources. The sample rate is set by the receive frames, not by
 Hold uncertainty is 50 ps on every clock. ``spi_sck`` idles low and runs
 only during transactions. A pass set takes at most 8,400 ``clk`` cycles
 (82 us), so a receive frame that follows the previous one sooner than that
-finds no prediction ready and leaves uncancelled.
+finds no prediction ready and leaves uncancelled. Keep ``clk`` running
+whenever you use the SPI port. ``sclk`` may stop only while at most four pass
+sets are still to finish, for example from one pass set (8,400 ``clk``
+cycles) after the last output frame. Otherwise reset the SCLK domain with
+RESET bit 1 once ``sclk`` runs again.
 
 Resets
 ------
@@ -164,23 +169,26 @@ no reset of its own and is cleared whenever ``spi_cs_n`` is high.
        coefficients
      - held by the hardware, as for bit 0
      - when RESET reads 0, and the sample ports from the fourth ``sclk``
-       cycle after that
+       cycle after RESET returns to 0
    * - ``spi_cs_n`` high
      - SPI shifter
      - 100 ns between transactions
      - at the fall of ``spi_cs_n``
 
 After ``rst_n`` or RESET bit 0 the chip clears its coefficient and history
-memories in 1,100 ``clk`` cycles (10.7 us). Frames that arrive meanwhile wait
-in the frame FIFO, so you need not delay the first frame. A RESET bit finishes
+memories. A frame entry that waits is taken at the 1,027th ``clk`` edge after
+``rst_n`` rises, or 1,025 edges after the processing side of a RESET-bit
+reset is released, about 10.0 us. Frames that arrive meanwhile wait in the
+frame FIFO, so you need not delay the first frame. A RESET bit finishes
 only while both ``clk`` and ``sclk`` run. Bytes on ``rx_*`` and ``ref_*`` are
 ignored while the sample ports are in reset, and no output frame is sent.
 
 Start-up over SPI
 -----------------
 
-Every transaction begins with ``spi_cs_n`` falling at least 50 ns before the
-first rising edge of ``spi_sck`` and ends with it rising at least 50 ns after
+Keep ``clk`` running whenever you use the SPI port, and hold ``spi_cs_n``
+high while ``rst_n`` rises. Every transaction begins with ``spi_cs_n``
+falling at least 50 ns before the first rising edge of ``spi_sck`` and ends with it rising at least 50 ns after
 the last falling edge. The first byte is the command, with bit 7 set for a
 read and the register address in bits 6 to 0. A write sends two data bytes,
 most significant first, and takes effect within 6 ``clk`` cycles of its 24th
@@ -287,6 +295,15 @@ stays set.
 Firmware on release 2.1
 -----------------------
 
+Release 2.1 also repairs three behaviours of the sample ports that release
+2.0 keeps and will keep. On a release 2.0 part, a burst of 4m + 1 frames
+with drops on a full frame FIFO can make one frame take a stale prediction,
+a FIFO reset can, with a small probability, leave cancellation off until
+the next reset, and a RESET-bit reset can change the sample-port outputs
+between ``sclk`` edges. :doc:`interface` gives the details in Sample ports
+of release 2.0. If frames stay uncancelled (LATE in every period) after a
+reset of a release 2.0 part, reset it again.
+
 Release 2.1 adds three registers at addresses that release 2.0 leaves
 unmapped, and changes nothing at any address that release 2.0 uses, so
 firmware written for release 2.0 runs on it unchanged. ID at 0x00 reads
@@ -381,9 +398,10 @@ most significant byte first.
      - eI, eQ of channels 0 to 3 in the receive layout, on 16 consecutive
        ``sclk`` cycles
 
-The first output byte leaves at most 8 ``sclk`` cycles after the last
-received byte is captured. The bench's workload run measured 3 cycles, on
-the RTL and on the final netlist of run S1. A missing or doubled
+The first output byte is launched at the third ``sclk`` edge after the edge
+that captures the last received byte, within the limit of 8. The bench's
+workload run measured 3 cycles, on the RTL and on the final netlist of run
+S1. A missing or doubled
 reference frame, a broken-off frame and a late prediction each set a STATUS
 bit. :doc:`interface` gives the frame rules in full.
 

@@ -113,8 +113,11 @@ above mu::
     N_c = max(Q_c, (A * G_c) >> 12) + 65,536
 
 After a CLK-domain reset G_c and Q_c are zero, so the first normalizer is
-the floor of 65,536. That pass set always has a zero step (its frame uses the
-primed prediction), so the floor is never applied to a full error.
+the floor of 65,536. That pass set usually has a zero step, because its
+frame uses the primed prediction. An entry that was written before a RESET
+bit 0 reset and waited through the clear took a real prediction, so its
+step is not zero, but the cleared history makes every increment zero. Either
+way the floor is never applied to a full error.
 
 The reciprocal is formed once per channel in a single shared unit. Let E be
 the position of the leading one of N_c (N_c lies in [2\ :sup:`E`,
