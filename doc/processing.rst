@@ -117,7 +117,7 @@ the floor of 65,536. That pass set usually has a zero step, because its
 frame uses the primed prediction. An entry that was written before a RESET
 bit 0 reset and waited through the clear took a real prediction, so its
 step is not zero, but the cleared history makes every increment zero. Either
-way the floor is never applied to a full error.
+way the floor never changes a coefficient.
 
 The reciprocal is formed once per channel in a single shared unit. Let E be
 the position of the leading one of N_c (N_c lies in [2\ :sup:`E`,
