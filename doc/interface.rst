@@ -9,8 +9,8 @@ is in :doc:`processing`.
 The page specifies release 2.0 and release 2.1. Release 2.1 adds the
 registers REVISION, RANGE and RANGE_IRQ_ENABLE at addresses that release 2.0
 leaves unmapped. Text that holds for release 2.1 alone says so. Release 2.0
-also differs in three behaviours of the sample ports, which Sample ports of
-release 2.0 (at the end of Resets) gives in full. Everything else on this
+also differs in three behaviours of the sample ports, which the section
+Sample ports of release 2.0 gives in full. Everything else on this
 page holds for both releases.
 
 Ports
@@ -473,8 +473,7 @@ synchronizer in each clock domain. A RESET bit, once written to 1, stays 1
 until both sides of both FIFOs have been in reset for at least 3 cycles of
 their own clock, and then clears itself. The CLK sides have left reset by
 then, and the SCLK sides leave it at the next ``sclk`` edge (see Frame
-entries during a FIFO reset). While it
-is 1, writes of 0 to it are ignored. Writing 3 resets both domains together.
+entries during a FIFO reset). While it is 1, writes of 0 to it are ignored. Writing 3 resets both domains together.
 The register file, the SPI shifter and the write toggle are reset only by
 ``rst_n``, so the port stays usable during a RESET-bit reset, and you can poll
 RESET to see the reset end.
@@ -509,9 +508,10 @@ The output port writes a frame's entry into the frame FIFO at the ``sclk``
 edge that launches byte 14 of the output frame, one cycle before the last
 byte. At that edge the waiting abort and overrun flags go into the entry and
 the output port clears them. A break that starts to wait at that edge or
-later goes into the next entry (see Frame rules). While the FIFO's write side is in reset its
-pointers are held at zero, so it never reads full and the output port counts
-the entry as written, but the FIFO does not keep it. The entry is then lost,
+later goes into the next entry (see Frame rules). While the FIFO's write
+side is in reset its pointers are held at zero, so it never reads full. The
+output port then takes the entry as written and clears its waiting flags,
+but the FIFO does not keep it. The entry is then lost,
 and so are the abort and overrun flags that were waiting for it, which no
 later entry carries. Release 2.0 and release 2.1 behave the same.
 
@@ -596,10 +596,9 @@ the flags and waits in the FIFO through the memory clear. A reset asserted
 in the cycle that ends with the entry write, or in the cycle before it, lets
 the entry be written before the write side enters reset, and a reset
 asserted later finds the entry in the FIFO. In both cases the entry is lost
-with the flags that it carries unless the CLK side has already taken it. The CLK side
-is in reset from the request's ``clk`` edge, so it cannot take the entry
-then. An
-idle CLK side takes an entry at the third ``clk`` edge after it is written
+with the flags that it carries unless the CLK side has already taken it. The
+CLK side is in reset from the request's ``clk`` edge, so it cannot take the
+entry then. An idle CLK side takes an entry at the third ``clk`` edge after it is written
 (the fourth at some phases), and STATUS takes its flags at the next edge
 (RANGE, in release 2.1, one edge later). The register file asserts a RESET
 bit 0 reset at the fifth ``clk`` edge after the 24th rising edge of
