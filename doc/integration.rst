@@ -132,8 +132,7 @@ separate sources. The sample rate is set by the receive frames, not by
 Hold uncertainty is 50 ps on every clock. ``spi_sck`` idles low and runs
 only during transactions. A pass set takes at most 8,400 ``clk`` cycles
 (82 us), so a receive frame that follows the previous one sooner than that
-finds no prediction ready and leaves uncancelled. Keep ``clk`` running
-whenever you use the SPI port. ``sclk`` may stop only while at most four pass
+finds no prediction ready and leaves uncancelled. ``sclk`` may stop only while at most four pass
 sets are still to finish, for example from one pass set (8,400 ``clk``
 cycles) after the last output frame. Otherwise reset the SCLK domain with
 RESET bit 1 once ``sclk`` runs again.
@@ -296,13 +295,9 @@ Firmware on release 2.1
 -----------------------
 
 Release 2.1 also repairs three behaviours of the sample ports that release
-2.0 keeps and will keep. On a release 2.0 part, a burst of 4m + 1 frames
-with drops on a full frame FIFO can make one frame take a stale prediction,
-a FIFO reset can, with a small probability, leave cancellation off until
-the next reset, and a RESET-bit reset can change the sample-port outputs
-between ``sclk`` edges. :doc:`interface` gives the details in Sample ports
-of release 2.0. If frames stay uncancelled (LATE in every period) after a
-reset of a release 2.0 part, reset it again.
+2.0 keeps. If you use a release 2.0 part, read Sample ports of release 2.0
+in :doc:`interface`. If its frames stay uncancelled after a reset, with LATE
+set in every period, reset it again.
 
 Release 2.1 adds three registers at addresses that release 2.0 leaves
 unmapped, and changes nothing at any address that release 2.0 uses, so
