@@ -635,12 +635,11 @@ The directed bench in tests/entry_reset resets the CLK domain at each
 ``sclk`` offset from -10 to +10 cycles around the entry write of a frame
 with an abort waiting, in two runs that put the reset on the first and the
 last ``clk`` edge of its ``sclk`` cycle, and checks STATUS and PASS_COUNT
-after the next entry. Its table of allowed outcomes is release 2.0's (see
-Sample ports of release 2.0). On release 2.1's RTL both runs give the
-STATUS column above: kept after the clear to -7, lost from -6 to 0, lost
-(first ``clk`` edge) and kept (last ``clk`` edge) at +1, and kept before the
-reset from +2. The bench therefore fails at -6 on release 2.1, where its
-table still allows only the outcome of release 2.0. The RANGE column is
+after the next entry against the STATUS column above (release 2.0's table
+with ``+release_2_1`` absent, see Sample ports of release 2.0). On release
+2.1's RTL both runs keep the flag after the clear to -7, lose it from -6 to
+0, lose it (first ``clk`` edge) or keep it (last ``clk`` edge) at +1, and
+keep it before the reset from +2. The RANGE column is
 derived from the one-edge lag of RANGE behind STATUS and is not checked by
 that bench.
 
