@@ -1,6 +1,32 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 adds REVISION, RANGE and RANGE_IRQ_ENABLE to release 2.0 (the
+Registers section of :doc:`interface`) and repairs three defects of the
+sample ports: a frame after 4m dropped entries took an older entry's
+prediction, a RESET bit 0 reset could release the two FIFOs' SCLK sides one
+``sclk`` edge apart and leave cancellation off until the next reset, and a
+RESET bit 1 reset changed the sample-port outputs between ``sclk`` edges.
+The section Sample ports of release 2.0 of :doc:`interface` says what
+release 2.0 does in each case. Release 2.0's RTL and scripts stay as they
+are. The RTL of release 2.1 is release 2.0's with release_2_1/rtl.patch and
+release_2_1/ports.patch, and its testbench release 2.0's with
+release_2_1/tb.patch, which ``make r21-sources`` applies to copies in
+build/r21. The layout is a new run of release 2.0's flow on that RTL, in
+build/r21/flow, with release 2.0's floorplan, pads, constraints and limits.
+Its sign-off configuration is signoff/sic_chip_r21.toml, and ``make
+signoff`` builds and signs it off. ECO 2, which first added the registers to
+release 2.0's routed database, is no longer built (:doc:`eco2`).
+
+The configuration adds to release 2.0's the case ``drop_burst`` in the
+bench, two extra benches (tests/release_skew and tests/reset_phase), the
+entry reset bench with release 2.1's table, and six faults: the three RANGE
+faults and one for each defect, which puts it back into the repaired RTL.
+runs/release_2_1.rst records the runs.
+
 Release 2.0
 -----------
 

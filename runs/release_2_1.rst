@@ -1,0 +1,172 @@
+Release 2.1: RANGE registers and repaired sample ports, new layout
+===================================================================
+
+Release 2.1 is release 2.0's chip with REVISION, RANGE and RANGE_IRQ_ENABLE
+(release_2_1/rtl.patch) and a repair of three defects of the sample ports
+(release_2_1/ports.patch), laid out anew by release 2.0's flow on the
+patched RTL. Release 2.0's RTL and scripts are unchanged. Everything below
+ran on 2026-12-29 on this machine (15 cores, 47 GB), in one build folder,
+at commit a9d72f5 for the layout and at the later commits of the same day
+for the tests.
+
+The defects and their repair
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - defect
+     - cause
+     - repair
+   * - After 4m dropped entries, the next frame takes the prediction made for an entry four frames older, so its output is wrong and it is not marked late.
+     - ``out_port`` keeps a prediction when its count of written entries is 1 and the two-bit tag matches; dropped entries move neither.
+     - A register ``latest_written`` notes whether the latest entry pushed was written or dropped, and a prediction is kept only when it is set. It clears with the count.
+   * - A RESET bit 0 reset can release the frame FIFO's write side and the prediction FIFO's read side one ``sclk`` edge apart; the count then takes an entry that the FIFO did not keep, and every later frame is late.
+     - ``cdc_fifo`` gave each side its own reset synchronizer, and the count was cleared from the prediction FIFO's side alone.
+     - ``cdc_fifo`` takes its side resets as inputs. One synchronizer on ``sclk`` resets both FIFOs' SCLK sides and the count, and one on ``clk`` both CLK sides.
+   * - A RESET bit 1 reset clears ``out_valid``, ``out_frame`` and ``out_data`` at a ``clk`` edge between ``sclk`` edges, and unreset registers of ``out_port`` sample logic that clears in mid-cycle.
+     - The CLK registers ``reset_sclk_request`` and ``reset_fifo_request`` cleared the SCLK-side reset synchronizers asynchronously.
+     - Each request passes a two-flop ``sclk`` synchronizer first, so every SCLK-side reset starts just after an ``sclk`` edge. The FIFO reset acknowledge is a register one edge behind the FIFO request's synchronizer.
+
+The SCLK sides and the ports now enter reset after the second ``sclk`` edge
+after the request and leave it at the seventh, two edges later than before
+(tests/reset_phase/README.rst gives the measured schedule, and the
+Interface page, section Frame entries during a FIFO reset, the table).
+
+Tests before and after the repair
+---------------------------------
+
+Each test ran on the RTL before the repair (rtl/ with release_2_1/rtl.patch
+alone) and after it (build/r21/rtl). Each also has a ``[[fault]]`` entry in
+signoff/sic_chip_r21.toml that puts its defect back into the repaired RTL,
+and the sign-off faults check saw each fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - test
+     - before the repair
+     - after the repair
+     - fault
+   * - case ``drop_burst`` in the bench (nine frames 36 to 50 cycles apart, entries 5 to 8 dropped, then frames at the normal rate), reference model with the repaired rule
+     - ``BENCH FAIL: output frame 16 mismatch``: burst frame 9 leaves as d[9] minus pass set 4's prediction
+     - passes, frame 9 late with output d and a zero step, the three later frames cancelled by 16 to 29 dB
+     - ``stale_prediction.patch``, fails the bench
+   * - extra bench tests/release_skew: RESET bit 0 at 20 offsets of an entry write, the first stage of an ``sclk`` reset synchronizer held one edge late
+     - ``+late=1`` fails at offset -5, frames late from frame 2 on and output equal to d
+     - passes, no frame late at any offset
+     - ``split_fifo_reset.patch``, fails at offset -7
+   * - extra bench tests/reset_phase: RESET = 0x0002 and 0x0003 with the request at each quarter of ``sclk`` and at six bytes of an output frame, ``out_*`` watched against the ``sclk`` edges
+     - 16 changes between ``sclk`` edges in every run, at ENGINES 2 and 4
+     - passes, no change outside the time step of a rising edge
+     - ``sclk_reset_unsynchronized.patch``, fails "between sclk edges"
+
+The entry reset bench (tests/entry_reset) takes release 2.1's table of
+outcomes with ``+release_2_1``: its lost offsets start at -6 instead of -4,
+since the SCLK sides leave reset two edges later. With release 2.0's table
+it fails release 2.1 at offset -6 in both runs, and release 2.0 still
+passes its own.
+
+The function runs on the final configuration, ``--only
+lock,design,bench,coverage,mutants,faults`` (build/signoff/r21_function) and
+``--only lock,design,mutants`` (build/signoff/r21_mutants), gave::
+
+   PASS  bench        17 of 17 items passed, 94 s
+           note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 263 s
+   PASS  faults       6 of 6 items passed, 127 s
+   PASS  mutants      2 of 2 items passed, 1511 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+The bench's twelve runs took 44 s on a loaded machine, over the 40 s that
+the command asks for, which makes gatesim and mutants slower; the case
+``drop_burst`` adds 1.38 ms of chip time (3% of the bench).
+
+The layout run R1
+-----------------
+
+Run R1 is release 2.0's flow on the patched RTL, 8 threads a stage, started
+at 15:10 and ending with the GDS at 17:36, while the tests above were being
+written on the same machine. Synthesis gave 52,353 logic cells (52,179 in
+release 2.0) and 7,666 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, slow
+     - hold WNS, slow / fast
+     - note
+   * - 3_2_dplace
+     - -0.980 ns
+     - -0.750 / -0.315 ns
+     - ideal clocks, utilization 49.3%, overflow 0
+   * - 5_2_repair
+     - -0.030 ns
+     - +0.174 / +0.080 ns
+     - global route, overflow 0
+   * - 5_5_eco, pass 1
+     - -0.325 to +0.046 ns
+     - +0.218 / +0.056 ns
+     - detailed route 74 min, 0 antenna nets
+   * - 6_1_final
+     - +0.035 ns
+     - +0.218 / +0.057 ns
+     - 0 router markers, cell area 1,183,901 um2, 51.6%
+
+A clock report of the final layout was started with ``BACK_THREADS=4``
+through make, which changed the thread setting in the stamps of the stages
+after placement and redid scan, tree and repair at 4 threads before it was
+stopped. Those four stages were redone at 8 threads and gave the same
+figures and database sizes as run R1, and the later databases, which the
+stop never reached, are run R1's. The clock reports below ran on run R1's
+final database directly.
+
+Clock reports
+-------------
+
+Extracted layout, slow corner, every register and SRAM clock pin of
+``clk``::
+
+   func   sinks  6415  insertion 3.084 ns (limit 3.500)  skew 0.401 ns (limit 0.600)
+   func   registers 2.791 to 3.084 ns, mean 3.013; SRAM clocks 2.682 to 2.734 ns, mean 2.707, 0.306 ns ahead
+   shift  sinks  7688  insertion 3.397 ns (limit 3.500)  skew 0.715 ns (limit 0.600)
+   shift  registers 2.739 to 3.397 ns, mean 3.013; SRAM clocks 2.682 to 2.734 ns, mean 2.707, 0.306 ns ahead
+   shift   latest u_core.u_spi_regs.write_data_hold[15]$_DFF_P_/CLK
+   shift   FAIL: skew over the limit
+
+The function mode passes. Scan shift misses the skew target by 0.115 ns:
+the SPI registers, which the test clock reaches through ``u_spi_clk_mux``,
+come 0.19 ns later than in release 2.0 (3.397 ns against 3.207 ns), while
+the SRAM clocks are where they were. The flow taps the multiplexer's test
+input from the trunk by a delay estimated at the first clock tree with
+placement parasitics (3.81 ns there), and the routed branch came out early
+enough for insertion but not for skew. The fix is to tap the test inputs of
+``u_spi_clk_mux`` and ``u_sclk_mux`` at a point that brings them within the
+engines' range, checked at the first clock tree, and then route again or
+change the tap by a scripted ECO on the routed database. Neither ran.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - utilization
+     - PASS, 51.62% (at most 60%)
+   * - TopMetal2 spacing
+     - PASS, closest 6.600 um
+   * - unknown outputs, RTL, elaborated RTL, synthesized netlist
+     - PASS, 0 unknown in 29,893 samples
+   * - scan shift, final netlist
+     - PASS, chains of 1,916, 1,917, 1,916 and 1,917 flops, 7,666 of 7,666 on the chains, 0 mismatches
+   * - grid and pad currents, pad shares
+     - see The sign-off run
+
+The first run of the unknown-outputs check on the netlist read the final
+netlist, with its bond pads, which Icarus cannot compile, and failed; the
+check reads the synthesized netlist, as release 2.0's does, and passed.
