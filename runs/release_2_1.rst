@@ -164,9 +164,85 @@ Own checks
      - PASS, 0 unknown in 29,893 samples
    * - scan shift, final netlist
      - PASS, chains of 1,916, 1,917, 1,916 and 1,917 flops, 7,666 of 7,666 on the chains, 0 mismatches
-   * - grid and pad currents, pad shares
-     - see The sign-off run
+   * - grid and pad currents
+     - PASS, grid worst 31.6% of the Metal3 limit, pad junction worst 13.8% (top VDD pad, Metal4)
+   * - share of each core supply pad
+     - PASS, 20.9% to 28.5% (12.5% to 37.5%)
 
 The first run of the unknown-outputs check on the netlist read the final
 netlist, with its bond pads, which Icarus cannot compile, and failed; the
 check reads the synthesized netlist, as release 2.0's does, and passed.
+
+The sign-off run
+----------------
+
+``signoff run signoff/sic_chip_r21.toml --record`` on run R1's layout, in
+the same build folder, started at 17:42 and ended with exit status 0 after
+7,188 s, of which DRC took 7,083 s::
+
+   PASS  slack        39 of 39 items passed, 177 s
+   PASS  gatesim      24 of 24 items passed, 1104 s
+   PASS  lvs          24 of 24 items passed, 2764 s
+   PASS  drc          3 of 3 items passed, 7083 s
+           note: not counted: 760 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 96 s
+   figures: ... power_mw=36.795 ... setup_slack_ns=0.33894 hold_slack_ns=0.080626 ...
+   SIGNOFF PASS sic_chip_r21: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The mutants check of that run caught 27 of 30 over all modules and 18 of 20
+in control logic with the extra benches, and 25 of 30 and 17 of 20 with the
+twelve runs alone, which is what a release counts. The survivors are the
+three and two that it names (bit 3 of the engine's rounded prediction
+before its shift, the history write stuck at 1 in the clear, the step
+register without reset, bit 1 of the normalizer's power gain, and the
+reference SRAM's enable stuck at 1). runs/signoff.csv holds the run's
+figures as ``--record`` wrote them. Static IR drop was 0.14% on VDD and
+0.13% on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1, run R1
+     - release 2.0, run S1
+   * - power on the workload, typical corner
+     - 36.8 mW
+     - 37.2 mW
+   * - worst setup / hold, every mode and corner
+     - +0.339 / +0.081 ns
+     - +0.287 / +0.090 ns
+   * - insertion, func / shift
+     - 3.084 / 3.397 ns
+     - 3.146 / 3.207 ns
+   * - skew, func / shift
+     - 0.401 / 0.715 ns (shift over the 0.6 ns target)
+     - 0.486 / 0.547 ns
+   * - SRAM clocks ahead
+     - 0.306 ns
+     - 0.307 ns
+   * - cell area, utilization
+     - 1,183,901 um2, 51.6%
+     - 1,188,131 um2, 51.7%
+   * - logic cells at two / four engines
+     - 52,353 / 92,864
+     - 52,179 / 92,593
+
+``make handoff`` then built release 2.1's package in build/handoff from run
+R1's layout, with the GDS of SHA-256 3a7e4dd2... and the manifest of commit
+0a3df0f. The board timing sheet (every margin positive) and the pad list
+were written from the same layout.
+
+What was not run or not checked
+-------------------------------
+
+- The scan shift clock report misses the skew target; no fix has run.
+- No uninterrupted ``make -j4 signoff`` in a clean clone has run for
+  release 2.1, and no release run (``--release``).
+- The reset phase bench runs one ``sclk`` phase against ``clk``, and at four
+  engines only outside the command; the release skew bench holds a first
+  stage one edge late at one ``clk`` phase, and judges cancellation as an
+  output that differs from d. A request inside the first synchronizer
+  stage's setup window, which cuts the reset one edge later, was reasoned
+  and not simulated.
+- The extra benches do not run on the netlists.

@@ -6,39 +6,61 @@ complex proportionate normalized adaptive filter on the 12-bit transmit
 reference at 8 kS/s, which removes the modem's own signal over 512 ms. Two
 tap engines with ten 1024x64 SRAMs update 16,384 taps in every sample period
 at 102.4 MHz, and each engine's clock is stopped between pass sets. The chip
-has about 52,200 logic cells and a 64-pin QFN pad ring. The user guide and
+has about 52,350 logic cells and a 64-pin QFN pad ring. The user guide and
 specification are in [doc/](doc/index.rst).
 
 <img src="runs/route.png" width="320" alt="routed chip: pad ring, four SRAM rows, engine channels and spine">
 
-## Release 2.1, in progress
+## Release 2.1
 
 Release 2.1 adds three registers to release 2.0 at the next free addresses:
 REVISION (0x0A, reads 0x0001), RANGE (0x0B, a sticky W1C bit for each
 channel whose I or Q output reached 32,767 or -32,768) and RANGE_IRQ_ENABLE
 (0x0C, resets to 0). STATUS, IRQ_ENABLE and every address that release 2.0
-firmware uses stay as they are (doc/interface.rst, doc/integration.rst).
-It is made as an engineering change order, ECO 2, on release 2.0's routed
-database (doc/eco2.rst): `make` rebuilds release 2.0's database and GDS,
-checks them against run S1's SHA-256 (eco/release_2_0.sha256), applies the
-RTL and bench patches of eco/ to copies, synthesizes the patched RTL,
-copies the cones of the 5 changed and 12 new registers into the database
-(213 gates and 12 flops), routes the changed nets with release 2.0's other
-wires held, repairs and writes the GDS. Its sign-off configuration is
-signoff/sic_chip_eco2.toml. `make signoff` now builds and signs off
-release 2.1; `make signoff-release-2.0` is release 2.0's own sign-off.
+firmware uses stay as they are. It also repairs three defects of the sample
+ports that release 2.0 has (doc/interface.rst, section Sample ports of
+release 2.0):
 
-Release 2.1 is not signed off. The uninterrupted `make -j4 signoff` in a
-clean clone has not run. Development runs on run S1's database
-(runs/eco2.rst) gave, for the first layout of the ECO (run D1): 19 checks
-passed, equiv, rtl, crossings, frozen, slack (+0.287 ns setup, +0.090 ns
-hold) and clocks among them; the function group and the faults passed
-(coverage 99.2%, mutants 26 of 30 and 18 of 20 with the extra benches, the
-three RANGE faults caught); the clock reports passed (func 3.146 ns and
-0.486 ns, shift 3.207 ns and 0.546 ns, SRAM clocks 0.307 ns ahead). Its
-nets rerouted were 713 against the estimate of 551, since the router moved
-about 230 neighbouring nets, and the held route that avoids this had not
-converged by the end of the session (runs/eco2.rst, Attempts).
+- After a burst in which 4m entries were dropped on a full frame FIFO, the
+  next frame took the prediction made for an older entry. A prediction now
+  serves only the frame that directly follows its entry's frame, and that
+  frame is late.
+- A RESET bit 0 reset could release the two FIFOs' SCLK sides one `sclk`
+  edge apart, after which every frame was late until the next reset. One
+  synchronizer on each clock now resets both FIFOs' sides, and the output
+  port's count of outstanding entries with the SCLK sides.
+- A RESET-bit reset changed `out_valid`, `out_frame` and `out_data` between
+  `sclk` edges. The requests now pass a two-flop `sclk` synchronizer, so the
+  sample ports and the FIFOs' SCLK sides enter reset just after the second
+  `sclk` edge and leave it at the seventh, two edges later than in release
+  2.0.
+
+Release 2.0's RTL and scripts stay as they are. Release 2.1's RTL is
+release 2.0's with release_2_1/rtl.patch and release_2_1/ports.patch, its
+testbench release 2.0's with release_2_1/tb.patch, and its layout a new run
+of release 2.0's flow on the patched RTL (build/r21/flow), with release
+2.0's floorplan, pads, constraints and limits. The sign-off configuration is
+signoff/sic_chip_r21.toml, and `make signoff` builds and signs it off
+(doc/release.rst). ECO 2, which first added the registers to release 2.0's
+routed database, is no longer built: its scripts stay in eco/ outside the
+build and CI and run at commit d697274 (eco/README.rst, doc/eco2.rst).
+
+Run R1 laid out release 2.1 at commit a9d72f5 (RTL and scripts as at this
+commit), and its sign-off run, `signoff run signoff/sic_chip_r21.toml
+--record` on that layout in the same build folder, gave in 1 h 59 min 48 s (7,188 s, exit status 0; its DRC alone took 7,083 s):
+
+    SIGNOFF PASS sic_chip_r21: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The clock report of `func` passes (insertion 3.084 ns, skew 0.401 ns, SRAM
+clocks 0.306 ns ahead), but the one of scan shift fails: skew 0.715 ns
+against the target of 0.6 ns, because the SPI registers, which the test
+clock reaches through the SPI clock multiplexer, come 0.19 ns later than in
+release 2.0. Release 2.1 therefore misses one target of the requirements,
+and it is open (runs/release_2_1.rst, Clock reports). The own checks
+passed. The layout, sign-off run, clock reports and own checks ran in
+steps in one build folder, not as one `make -j4 signoff` in a clean clone.
+The figures below come from run R1 (the sic_chip_r21 rows of
+runs/signoff.csv, recorded by its sign-off run, and runs/release_2_1.rst).
 
 ## Release 2.0
 
@@ -83,6 +105,10 @@ Run S1 is release 2.0's first routed run, so its RTL is frozen at commit
 369947d: a later RTL change needs a reason from a report, a review finding
 or a failing test.
 
+Release 2.0 is rebuilt from commit 369947d in a clean clone with the
+locked files beside it by `make -j4 signoff` (2 h 53 min in run S1), and
+from this commit by `make signoff-release-2.0`.
+
 Release 1.2 is commit 5c929f9 (run E4, runs/release_1_2.rst), release 1.1
 commit 48ff6c5 and release 1.0 commit e2f9920. Each is rebuilt from its
 own commit: check it out in a clean clone, with the locked files beside
@@ -91,84 +117,91 @@ whose command also rebuilds release 1.0's database and applies ECO 1).
 
 ## Targets and results
 
-Figures are of release 2.0 from run S1, with release 1.2's from run E4
+Figures are of release 2.1 from run R1, with release 2.0's from run S1
 beside them.
 
-| target | specification | release 2.0 (run S1) | release 1.2 (run E4) | source |
+| target | specification | release 2.1 (run R1) | release 2.0 (run S1) | source |
 |---|---|---|---|---|
 | tap updates per sample period | at least 16,384 | 16,384 | 16,384 | bench `workload` |
 | latency, last received byte to first output byte | at most 8 sclk cycles | 3 | 3 | bench, every traffic run |
-| output bit-exact to the reference model | every frame | 8 of 8 cases | 8 of 8 | bench |
+| output bit-exact to the reference model | every frame | 12 of 12 runs, with release 2.1's cases | 8 of 8 cases | bench |
 | the same over 2,080 sample periods, so that samples reach the second engine's half of the history | every frame | 2,080 of 2,080 frames (RTL only) | 2,080 of 2,080 | sign-off extra bench, in coverage and mutants |
-| power, func workload, typical corner | at most 49 mW (release 2.0's goal) | 37.2 mW | 57.6 mW | sign-off power, goal `power_mw` |
-| engine clock edges in every pass set and clear | exactly as doc/power.rst gives them | every window exact, two seeds | none (no gate) | gated edge bench, second extra bench |
-| engine clock enable one cycle late, one cycle early, held open | each fails a run | 3 of 3 fail the bench | none (no gate) | sign-off faults |
+| frame after 4m dropped entries | late, output d | late, output d (case `drop_burst`) | takes an older entry's prediction | bench; fault `stale_prediction` |
+| FIFO reset with one side's synchronizer one edge late | at most one late frame, then cancelled | none late at 20 offsets | all later frames late at offset -5 | tests/release_skew, extra bench; fault `split_fifo_reset` |
+| sample-port outputs under a RESET-bit reset | change only after a rising sclk edge | no change between edges in 28 trials of each run | 16 changes between edges in each run | tests/reset_phase, extra bench; fault `sclk_reset_unsynchronized` |
+| power, func workload, typical corner | at most 49 mW (release 2.0's goal) | 36.8 mW | 37.2 mW | sign-off power, goal `power_mw` |
+| engine clock edges in every pass set and clear | exactly as doc/power.rst gives them | every window exact, two seeds | every window exact | gated edge bench, extra bench |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 | 24 of 24 | sign-off gatesim |
-| final netlist against the RTL | every register | passes (47 of 25,832 points on random cycles) | passes (49 of 25,827) | sign-off rtl |
-| setup and hold slack, routed, extracted, every mode and corner | at least 0 | met: worst setup +0.287 ns, worst hold +0.090 ns | +0.380 ns, +0.069 ns | sign-off slack |
+| final netlist against the RTL | every register | passes (47 of 25,865 points on random cycles) | passes (47 of 25,832) | sign-off rtl |
+| setup and hold slack, routed, extracted, every mode and corner | at least 0 | met: worst setup +0.339 ns, worst hold +0.081 ns | met: worst setup +0.287 ns, worst hold +0.090 ns | sign-off slack |
 | slew, capacitance and fanout | library and SDC limits | met in both modes at every corner | met | sign-off electrical |
-| clock-pin slew, typical corner, and port skew | at most 150 ps | met: 58.6 ps | 59.0 ps | sign-off clocks |
-| CLK insertion delay, slow corner, func / shift | at most 3.5 ns | 3.146 ns / 3.207 ns | 3.079 ns / 3.230 ns | flow/scripts/clock_report.tcl, extracted |
-| CLK skew over every register and SRAM clock pin, gated ones included, func / shift | at most 0.6 ns | 0.486 ns / 0.547 ns | 0.328 ns / 0.556 ns | same |
-| SRAM clocks ahead of the registers (R7) | about 0.3 ns | 0.307 ns on average, spread 0.059 ns | 0.227 ns, spread 0.041 ns | same |
-| static IR drop, VDD / VSS | at most 3% | 0.14% / 0.14% | 0.22% / 0.21% | sign-off ir |
-| grid current density | technology LEF limits | worst 31.8% of the Metal3 limit | 49.5% | own-currents |
-| supply pad current | technology LEF limits on the pad's rails, strap and ring | worst 14.0% (8.87 mA on the top VDD pad, Metal4 rail) | 21.7% | own-currents |
-| share of each net's current on each core supply pad | 12.5% to 37.5% | 20.9% to 28.6% | 20.9% to 28.6% (ECO 1) | own-pad-shares |
-| scan shift through every chain, final netlist | all-ones and alternating patterns | passes, 7,655 of 7,655 flops on the chains | passes | own-scan-shift |
+| clock-pin slew, typical corner, and port skew | at most 150 ps | met | met: 58.6 ps | sign-off clocks |
+| CLK insertion delay, slow corner, func / shift | at most 3.5 ns | 3.084 ns / 3.397 ns | 3.146 ns / 3.207 ns | flow/scripts/clock_report.tcl, extracted |
+| CLK skew over every register and SRAM clock pin, gated ones included, func / shift | at most 0.6 ns | 0.401 ns / **0.715 ns, missed** | 0.486 ns / 0.547 ns | same |
+| SRAM clocks ahead of the registers (R7) | about 0.3 ns | 0.306 ns on average | 0.307 ns | same |
+| static IR drop, VDD / VSS | at most 3% | 0.14% / 0.13% | 0.14% / 0.14% | sign-off ir |
+| grid current density | technology LEF limits | worst 31.6% of the Metal3 limit | 31.8% | own-currents |
+| supply pad current | technology LEF limits on the pad's rails, strap and ring | worst 13.8% (8.72 mA on the top VDD pad, Metal4 rail) | worst 14.0% | own-currents |
+| share of each net's current on each core supply pad | 12.5% to 37.5% | 20.9% to 28.5% | 20.9% to 28.6% | own-pad-shares |
+| scan shift through every chain, final netlist | all-ones and alternating patterns | passes, 7,666 of 7,666 flops on the chains | passes, 7,655 | own-scan-shift |
 | unknown outputs after reset, RTL, elaborated RTL and netlist | none | none | none | own-xcheck-rtl, -elaborated, -netlist |
 | signal routing and ports | Metal1 to Metal5 | passes | passes | sign-off routing |
 | router markers, antenna nets | 0 | 0, 0 | 0, 0 | sign-off routing, antenna |
-| DRC, kit deck | no marker | passes (760 Pad.fR markers inside the kit's pad cells not counted, as in release 1.2) | passes | sign-off drc |
+| DRC, kit deck | no marker | passes (760 Pad.fR markers inside the kit's pad cells not counted, as in release 2.0) | passes | sign-off drc |
 | TopMetal2 spacing beside lines over 5 um (TM2.bR) | at least 5 um | closest 6.6 um | 6.6 um | own-tm2-spacing |
 | LVS | every pin and port on its net | passes, 24 of 24 | 24 of 24 | sign-off lvs |
-| core utilization | 52% at RTL freeze | 51.7% | 51.7% | own-utilization |
+| core utilization | 52% at RTL freeze | 51.6% | 51.7% | own-utilization |
 | die area | 11,884,000 to 11,884,600 um2 | 11,884,291 um2 | 11,884,291 um2 | sign-off goals |
-| cells, logic without buffers and ties | about 32,000 planned, 64,000 ceiling | 52,179 (92,593 at four engines), no synthesis buffer | 52,066 (92,232) | synthesis, runs/cell_count.rst |
-| coverage, lines and branches | at least 90% | 99.2% and 99.1% | 99.2% and 98.8% | sign-off coverage |
-| mutants over all modules | at least 26 of 30 | 26 of 30 with the extra benches; 24 of 30 by the twelve runs alone, which is what a release counts | 27 of 30; 23 of 30 | sign-off mutants |
-| mutants in control logic | at least 14 of 20 | 18 of 20 | 17 of 20 | sign-off mutants |
+| cells, logic without buffers and ties | about 32,000 planned, 64,000 ceiling | 52,353 (92,864 at four engines) | 52,179 (92,593) | synthesis, runs/cell_count_r21.rst |
+| coverage, lines and branches | at least 90% | 99.2% and 98.9% | 99.2% and 99.1% | sign-off coverage |
+| mutants over all modules | at least 26 of 30 | 27 of 30 with the extra benches; 25 of 30 by the twelve runs alone, which is what a release counts | 26 of 30; 24 of 30 | sign-off mutants |
+| mutants in control logic | at least 14 of 20 | 18 of 20 | 18 of 20 | sign-off mutants |
 
 ## Closed and open
 
-Closed: the specification of the engine clock gate and the other gates
-(doc/power.rst), the review rows P1 to P3 with their tests
-(doc/design_review.rst), the gated RTL at two and four engines with its
-simulation assertions, the gated edge bench as the second extra bench, the
-three engine clock faults, the gated clock tree with its CI trace check,
-the pad straps drawn by the grid script, the power baseline of release 1.2
-and the estimate before routing, and release 2.0's layout: run S1's `make
--j4 signoff` gave SIGNOFF PASS with every check passed, the goals among
-them (power at most 49 mW, die area, throughput, latency), the clock
-reports of both modes passed, and the eight own checks passed. The board
-timing sheet and the pad list are written from release 2.0's layout.
+Closed: release 2.1's RTL with the three registers and the repair of the
+three defects of the sample ports, the specification of both (doc/
+interface.rst, doc/integration.rst, doc/processing.rst) with the sections
+that release 2.0 keeps, a test for each defect that fails on the RTL before
+the repair and passes after it, with a fault in the configuration for
+each, the crossing entries of the repaired reset structure, the entry
+reset bench with release 2.1's table, and run R1's layout, whose sign-off
+run gave the verdict above. The board timing sheet, the pad list and the
+pictures are written from release 2.1's layout.
 
 Open:
-- At a release the sign-off command counts no extra bench, so the
-  mutants check of a release run counts the twelve runs alone, 24 of 30
-  (bar 26), and fails. This is the command's documented rule (`signoff
-  help function`, section mutants), not a fault of it.
-- Four mutants survive over all modules with the extra benches (26 of 30,
-  at the bar) and two in control logic. Five change bits that no input
-  can bring to a pin; one, bit 1 of the weighted power term in the
-  normalizer, needs a reference of a few LSB over many periods, which no
-  case has (tb/README.rst, Faults out of reach). The long-history case and
-  the gated edge bench do not run on the netlists (gatesim runs the twelve
-  runs only).
-- With the RTL's assertions off, the twelve bench runs and the
-  long-history run pass with the engine clock enable one cycle late or one
-  cycle early; only the assertions and the gated edge bench catch them.
-- The gated edge bench counted its edges through a `[sim]` model of the
-  kit's clock gate in run S1. It now binds a counter into the kit's cell
-  instead, and release 2.0's function group passed again without the
-  `[sim]` table on run S1's database, with run S1's coverage and mutants
-  (run N1, runs/function_r20_nosim.rst). The extra benches do not run on
-  the netlists.
+- CLK skew in scan shift on release 2.1's layout is 0.715 ns, over the
+  target of 0.6 ns; the SPI registers' branch through the SPI clock
+  multiplexer is 0.19 ns later than in release 2.0. The flow taps that
+  multiplexer's test input by an estimate at the first clock tree. The fix
+  (a tap that brings the branch within the engines' range, then a new route
+  or a scripted clock ECO on the routed database, and sign-off again) has
+  not run.
+- The layout, its sign-off run, the clock reports and the own checks ran in
+  steps in one build folder. One uninterrupted `make -j4 signoff` in a clean
+  clone has not run for release 2.1, and neither has its release run
+  (`--release`), which would fail on mutants as release 2.0's does: at a
+  release the command counts no extra bench, and the twelve runs alone
+  catch 25 of 30 (bar 26).
+- The bench's twelve runs took 44 s on a loaded machine, over the 40 s that
+  the command asks for (a note, which makes gatesim and mutants slower).
+- The release skew bench holds a first stage one edge late at one `clk`
+  phase and judges cancellation as an output that differs from d, not
+  against the model. The reset phase bench runs one phase of `sclk`
+  against `clk`, and at four engines only outside the command. The cut of a
+  reset one edge later, when the request falls in the first synchronizer
+  stage's setup window, is reasoned, not simulated.
+- Three mutants survive over all modules with the extra benches and two in
+  control logic (runs/release_2_1.rst). The long-history case and the extra
+  benches do not run on the netlists.
+- With the RTL's assertions off, the twelve bench runs and the long-history
+  run pass with the engine clock enable one cycle late or one cycle early;
+  only the assertions and the gated edge bench catch them.
 
-CI (`.ci/run`, `make ci`) passed in a clean clone of commit 369947d with an
-empty HOME in 22 min 41 s, and in a clean clone of commit 493eb2e, which
-adds records, docs and the power estimate's scripts, in 22 min 7 s, and
-in a clean clone of commit 4bea5b1, with run S1's records, in 23 min 16 s.
+CI (`.ci/run`, `make ci`) passed in a clean clone of commit fc6b1bc, with
+release 2.1's tests, with an empty HOME in 46 min 36 s, on a machine loaded
+by the layout and sign-off runs; release 2.0's commits took about 23 min on
+an idle machine.
 
 ## Using the repository
 
@@ -192,14 +225,16 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the design off.
 | `make views` | the hand-off views: LEF, netlist, Liberty and SPEF at three corners, SDC of both modes |
 | `make board-timing` | doc/board_timing.rst from the final layout |
 | `make pad-list` | doc/pads.rst from the final layout, checked against the pad table |
-| `make handoff` | release 2.1's hand-off package (the ECO's GDS, views, pad list, board timing) with its manifest in build/handoff |
+| `make handoff` | release 2.1's hand-off package (GDS, views, pad list, board timing) with its manifest in build/handoff |
 | `make handoff-release-2.0` | release 2.0's hand-off package in build/handoff |
-| `make signoff` | release 2.1 from a clean checkout: release 2.0's layout checked against run S1, ECO 2 on it, the ECO's GDS, views, board timing sheet and pad list, the whole sign-off run of sic_chip_eco2 with `--record`, the clock reports of both modes, the picture of the ECO's changes and the own checks on the ECO's layout |
+| `make signoff` | release 2.1 from a clean checkout: the patched RTL, release 2.0's flow on it through the GDS, views, board timing sheet and pad list (build/r21/flow), the whole sign-off run of sic_chip_r21 with `--record`, the clock reports of both modes with their self-test, and the own checks on the final layout |
 | `make signoff-release-2.0` | the same for release 2.0 alone, as run S1 ran it |
-| `make eco2-sources` | the patched RTL and testbench of release 2.1 in build/eco2 |
-| `make eco2` | ECO 2 through the GDS (build/eco2/flow/final.gds) |
-| `make ci-function-eco2` | lock, design and bench of sic_chip_eco2 on the patched RTL |
-| `make eco2-cell-count` | runs/cell_count_eco2.rst, the patched RTL at two and four engines |
+| `make r21-sources` | the patched RTL and testbench of release 2.1 in build/r21 |
+| `make r21-layout` | release 2.1's layout through the GDS, route picture, views, board timing sheet and pad list |
+| `make ci-function-r21` | lock, design and bench of sic_chip_r21 on the patched RTL |
+| `make r21-cell-count` | runs/cell_count_r21.rst, the patched RTL at two and four engines |
+| `make reset-phase` | the reset phase bench (tests/reset_phase) with Verilator alone on release 2.1's RTL at two and four engines; `make reset-phase-selftest` shows it failing on the RTL before the repair |
+| `make release-skew` | the release skew bench (tests/release_skew) with Verilator alone on release 2.1's RTL; `make release-skew-selftest` shows it failing on the RTL before the repair |
 | `make own-checks` | utilization, TopMetal2 spacing, grid and pad currents, each core supply pad's share, unknown outputs and scan shift on the final layout |
 | `make own-long-history` | the long-history case built outside the sign-off command, with the speed probe (about 3 minutes); neither `make ci` nor `make signoff` runs it, since the sign-off's extra bench runs the same case |
 | `make gate-edges` | the gated edge bench (tests/gate_edges) built with Verilator outside the sign-off command, two runs in about 15 s; the sign-off configuration runs it as its second extra bench |
