@@ -176,8 +176,8 @@ check reads the synthesized netlist, as release 2.0's does, and passed.
 The sign-off run
 ----------------
 
-``signoff run signoff/sic_chip_r21.toml --record`` on run R1's layout, in
-the same build folder, started at 17:42 and ended with exit status 0 after
+``signoff run signoff/sic_chip_r21.toml --record`` at commit 09629d8 on run
+R1's layout, in the same build folder, started at 17:42 and ended with exit status 0 after
 7,188 s, of which DRC took 7,083 s::
 
    PASS  slack        39 of 39 items passed, 177 s

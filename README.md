@@ -45,9 +45,11 @@ signoff/sic_chip_r21.toml, and `make signoff` builds and signs it off
 routed database, is no longer built: its scripts stay in eco/ outside the
 build and CI and run at commit d697274 (eco/README.rst, doc/eco2.rst).
 
-Run R1 laid out release 2.1 at commit a9d72f5 (RTL and scripts as at this
-commit), and its sign-off run, `signoff run signoff/sic_chip_r21.toml
---record` on that layout in the same build folder, gave in 1 h 59 min 48 s (7,188 s, exit status 0; its DRC alone took 7,083 s):
+Run R1 laid out release 2.1 at commit a9d72f5, whose RTL patches and flow
+scripts are those of this commit. Its sign-off run, `signoff run
+signoff/sic_chip_r21.toml --record` at commit 09629d8 on that layout in the
+same build folder, ended with exit status 0 after 1 h 59 min 48 s, of which
+DRC took 7,083 s, and gave:
 
     SIGNOFF PASS sic_chip_r21: 30 passed; not applicable: frozen, rebuilt, levels, record
 
