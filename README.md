@@ -202,8 +202,9 @@ Open:
 
 CI (`.ci/run`, `make ci`) passed in a clean clone of commit fc6b1bc, with
 release 2.1's tests, with an empty HOME in 46 min 36 s, on a machine loaded
-by the layout and sign-off runs; release 2.0's commits took about 23 min on
-an idle machine.
+by the layout and sign-off runs, and in a clean clone of commit 5f11654,
+with release 2.1's sign-off records, in 28 min 30 s; release 2.0's commits
+took about 23 min on an idle machine.
 
 ## Using the repository
 
