@@ -108,8 +108,8 @@ max = 49
 
 [files]
 synth = "build/r21/flow/synth.v"
-odb = "build/r21/flow/final.odb"
-gds = "build/r21/flow/final.gds"
+odb = "build/r21/clock_eco/final.odb"
+gds = "build/r21/clock_eco/final.gds"
 
 [[mode]]
 name = "func"
