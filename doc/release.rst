@@ -16,7 +16,14 @@ are. The RTL of release 2.1 is release 2.0's with release_2_1/rtl.patch and
 release_2_1/ports.patch, and its testbench release 2.0's with
 release_2_1/tb.patch, which ``make r21-sources`` applies to copies in
 build/r21. The layout is a new run of release 2.0's flow on that RTL, in
-build/r21/flow, with release 2.0's floorplan, pads, constraints and limits.
+build/r21/flow, with release 2.0's floorplan, pads, constraints and limits,
+through the routed and repaired database. A clock ECO on that database,
+release_2_1/clock_eco.tcl, then takes three buffers out of the spurs that
+feed ``clk`` to the test inputs of the SPI clock multiplexers, which the
+flow's tree builder sizes on the placement estimate and which left the SPI
+port's registers about 0.3 ns late in scan shift on the routed layout, and
+release 2.0's final stage and GDS stream finish the layout in
+build/r21/clock_eco. The spurs carry the clock only in test mode.
 Its sign-off configuration is signoff/sic_chip_r21.toml, and ``make
 signoff`` builds and signs it off. ECO 2, which first added the registers to
 release 2.0's routed database, is no longer built (:doc:`eco2`).

@@ -4,10 +4,12 @@ Release 2.1: RANGE registers and repaired sample ports, new layout
 Release 2.1 is release 2.0's chip with REVISION, RANGE and RANGE_IRQ_ENABLE
 (release_2_1/rtl.patch) and a repair of three defects of the sample ports
 (release_2_1/ports.patch), laid out anew by release 2.0's flow on the
-patched RTL. Release 2.0's RTL and scripts are unchanged. Everything below
-ran on 2026-12-29 on this machine (15 cores, 47 GB), in one build folder,
-at commit a9d72f5 for the layout and at the later commits of the same day
-for the tests.
+patched RTL (run R1), then finished by a clock ECO on run R1's routed
+database (run R2). Release 2.0's RTL and scripts are unchanged. Everything
+below ran on this machine (15 cores, 47 GB), in one build folder: on
+2026-12-29 at commit a9d72f5 for run R1's layout and at the later commits of
+that day for the tests and run R1's sign-off, and on 2026-12-30 at commit
+7ff9abd for run R2 and its sign-off.
 
 The defects and their repair
 ----------------------------
@@ -127,7 +129,7 @@ final database directly.
 Clock reports
 -------------
 
-Extracted layout, slow corner, every register and SRAM clock pin of
+Run R1's final layout, extracted, slow corner, every register and SRAM clock pin of
 ``clk``::
 
    func   sinks  6415  insertion 3.084 ns (limit 3.500)  skew 0.401 ns (limit 0.600)
@@ -137,16 +139,64 @@ Extracted layout, slow corner, every register and SRAM clock pin of
    shift   latest u_core.u_spi_regs.write_data_hold[15]$_DFF_P_/CLK
    shift   FAIL: skew over the limit
 
-The function mode passes. Scan shift misses the skew target by 0.115 ns:
-the SPI registers, which the test clock reaches through ``u_spi_clk_mux``,
-come 0.19 ns later than in release 2.0 (3.397 ns against 3.207 ns), while
-the SRAM clocks are where they were. The flow taps the multiplexer's test
-input from the trunk by a delay estimated at the first clock tree with
-placement parasitics (3.81 ns there), and the routed branch came out early
-enough for insertion but not for skew. The fix is to tap the test inputs of
-``u_spi_clk_mux`` and ``u_sclk_mux`` at a point that brings them within the
-engines' range, checked at the first clock tree, and then route again or
-change the tap by a scripted ECO on the routed database. Neither ran.
+Scan shift missed the skew target by 0.115 ns. The registers that the
+test clock reaches through ``u_spi_clk_mux`` (49 registers and a lockup
+latch, 3.213 to 3.397 ns) and the falling-edge register ``spi_miso``,
+which hangs on a copy of that multiplexer (3.297 ns), came after every
+other ``clk`` register (2.739 to 3.084 ns), while the SRAM clocks started at
+2.682 ns. The tree builder feeds each multiplexer's test input from the
+trunk through a spur of ``sg13g2_buf_16`` buffers, about 0.10 ns each,
+whose length it sets on the placement estimate at the first clock tree;
+there the same registers sat level with the others (about 3.86 ns against
+3.90 ns after its last spur buffer).
+
+The clock ECO, run R2
+---------------------
+
+Run R2 is ``release_2_1/clock_eco.tcl`` on run R1's routed and repaired
+database (``5_5_eco.odb``), with release 2.0's final stage and GDS stream
+after it, in build/r21/clock_eco, 8 threads a stage, at commit 7ff9abd
+(``make r21-layout``). It takes ``clk_spur_spi_0_late_1`` and ``_2`` out of
+the spur of ``u_spi_clk_mux`` and ``clk_spur_miso_0_0_late_5`` out of the
+spur of ``spi_miso``'s multiplexer, joins each chain's buffers on either
+side, and routes the two changed nets incrementally with every other wire
+held (0 markers after 420 s of detailed routing, 0 antenna nets). The spurs
+carry the clock only in test mode; in ``func`` the multiplexers pass
+``spi_sck``. The stage's own report, on the extraction of its input and of
+its output, shift mode::
+
+   before SPI multiplexer registers 50 at 3.213 to 3.397 ns; every clk sink 2.682 to 3.397 ns
+   before shift hold WNS 0.232 ns (slow) 0.057 ns (fast), setup WNS 2.358 ns (slow)
+   after  SPI multiplexer registers 50 at 3.004 to 3.188 ns; every clk sink 2.682 to 3.188 ns
+   after  shift hold WNS 0.234 ns (slow) 0.057 ns (fast), setup WNS 2.358 ns (slow)
+
+The stage's first run stopped after routing on its own check of nets
+without a wire, which counted the 48 port nets that meet their bond pins
+without one in run R1's database too; the check now leaves out the nets
+that have no wire in its input. The next trial took out the two buffers of
+the first spur only. It left ``spi_miso`` latest at 3.296 ns, a skew of 0.614 ns, so the
+third buffer was added to the stage; that trial's folder was deleted. The
+final stage of run R2 gave setup WNS +0.035 ns (slow), hold WNS +0.218 /
++0.057 ns (slow / fast), 0 router markers and a cell area of 1,183,765 um2
+(51.6%), three buffers less than run R1.
+
+Clock reports of run R2's final layout (``make r21-clock-report``),
+extracted, slow corner, every register and SRAM clock pin of ``clk``::
+
+   func   sinks  6415  insertion 3.083 ns (limit 3.500)  skew 0.401 ns (limit 0.600)
+   func   registers 2.790 to 3.083 ns, mean 3.013; SRAM clocks 2.682 to 2.734 ns, mean 2.706, 0.306 ns ahead
+   shift  sinks  7688  insertion 3.188 ns (limit 3.500)  skew 0.506 ns (limit 0.600)
+   shift  registers 2.740 to 3.188 ns, mean 3.011; SRAM clocks 2.682 to 2.734 ns, mean 2.706, 0.304 ns ahead
+   shift   latest u_core.u_spi_regs.write_data_hold[15]$_DFF_P_/CLK
+
+Both modes pass. The clock report's self-test failed as it must on run
+R1's first tree with a skew limit of 1 ps. The sign-off run below judged
+run R1's layout. A sign-off run of run R2's layout (``signoff run
+signoff/sic_chip_r21.toml --record`` at commit 7ff9abd, started at 00:50 on
+2026-12-30) had passed every check but DRC, which was still running, when
+this record was written: lvs 24 of 24, gatesim 24 of 24, mutants with the
+same survivors as run R1's (25 of 30 and 17 of 20 by the twelve runs
+alone), coverage 99.2% and 98.9%.
 
 Own checks
 ----------
@@ -168,6 +218,12 @@ Own checks
      - PASS, grid worst 31.6% of the Metal3 limit, pad junction worst 13.8% (top VDD pad, Metal4)
    * - share of each core supply pad
      - PASS, 20.9% to 28.5% (12.5% to 37.5%)
+
+The table is run R1's. On run R2's layout, utilization (51.62%),
+TopMetal2 spacing (closest 6.600 um), unknown outputs (0 in 29,893 samples
+each) and scan shift (the same chains, 7,666 of 7,666 flops) passed; the
+currents and pad shares read the sign-off run's report.json, which is
+written at the run's end, and failed for want of it when started before.
 
 The first run of the unknown-outputs check on the netlist read the final
 netlist, with its bond pads, which Icarus cannot compile, and failed; the
@@ -229,14 +285,17 @@ figures as ``--record`` wrote them. Static IR drop was 0.14% on VDD and
      - 52,179 / 92,593
 
 ``make handoff`` then built release 2.1's package in build/handoff from run
-R1's layout, with the GDS of SHA-256 3a7e4dd2... and the manifest of commit
-0a3df0f. The board timing sheet (every margin positive) and the pad list
-were written from the same layout.
+R2's layout, with the GDS of SHA-256 29e62762... and the manifest of commit
+7ff9abd. The board timing sheet (every margin positive; the ECO moved port
+margins by 1 ps at most against run R1's) and the pad list were written
+from the same layout.
 
 What was not run or not checked
 -------------------------------
 
-- The scan shift clock report misses the skew target; no fix has run.
+- The clock ECO's list of buffers is measured on run R1's database; the
+  flow's tree builder still sizes the test-input spurs on the placement
+  estimate.
 - No uninterrupted ``make -j4 signoff`` in a clean clone has run for
   release 2.1, and no release run (``--release``).
 - The reset phase bench runs one ``sclk`` phase against ``clk``, and at four

@@ -39,30 +39,38 @@ Release 2.0's RTL and scripts stay as they are. Release 2.1's RTL is
 release 2.0's with release_2_1/rtl.patch and release_2_1/ports.patch, its
 testbench release 2.0's with release_2_1/tb.patch, and its layout a new run
 of release 2.0's flow on the patched RTL (build/r21/flow), with release
-2.0's floorplan, pads, constraints and limits. The sign-off configuration is
+2.0's floorplan, pads, constraints and limits, through the routed and
+repaired database, then a clock ECO on that database
+(release_2_1/clock_eco.tcl), which takes three buffers out of the two
+scan-shift spurs of the SPI clock multiplexers, and release 2.0's final
+stage and GDS stream (build/r21/clock_eco). The sign-off configuration is
 signoff/sic_chip_r21.toml, and `make signoff` builds and signs it off
 (doc/release.rst). ECO 2, which first added the registers to release 2.0's
 routed database, is no longer built: its scripts stay in eco/ outside the
 build and CI and run at commit d697274 (eco/README.rst, doc/eco2.rst).
 
-Run R1 laid out release 2.1 at commit a9d72f5, whose RTL patches and flow
-scripts are those of this commit. Its sign-off run, `signoff run
-signoff/sic_chip_r21.toml --record` at commit 09629d8 on that layout in the
-same build folder, ended with exit status 0 after 1 h 59 min 48 s, of which
-DRC took 7,083 s, and gave:
+Run R1 laid out release 2.1 at commit a9d72f5 with release 2.0's flow,
+whose scripts are those of this commit. Its scan shift skew was 0.715 ns,
+over the 0.6 ns target: the SPI port's registers, which the test clock
+reaches through the SPI clock multiplexers, came about 0.3 ns after the
+other registers. Run R2, the clock ECO on run R1's routed database at
+commit 7ff9abd (`make r21-layout`), moved them 0.1 to 0.2 ns earlier. Its
+sign-off run, `signoff run signoff/sic_chip_r21.toml --record` at commit
+7ff9abd on run R2's layout in the same build folder, had passed every check
+but DRC (lock, design, bench, coverage, mutants, slack, electrical, power,
+routing, ir, gatesim, lvs and the rest) when this was written; its DRC was
+still running, so run R2 has no verdict here yet and runs/signoff.csv holds
+run R1's rows.
 
-    SIGNOFF PASS sic_chip_r21: 30 passed; not applicable: frozen, rebuilt, levels, record
-
-The clock report of `func` passes (insertion 3.084 ns, skew 0.401 ns, SRAM
-clocks 0.306 ns ahead), but the one of scan shift fails: skew 0.715 ns
-against the target of 0.6 ns, because the SPI registers, which the test
-clock reaches through the SPI clock multiplexer, come 0.19 ns later than in
-release 2.0. Release 2.1 therefore misses one target of the requirements,
-and it is open (runs/release_2_1.rst, Clock reports). The own checks
-passed. The layout, sign-off run, clock reports and own checks ran in
-steps in one build folder, not as one `make -j4 signoff` in a clean clone.
-The figures below come from run R1 (the sic_chip_r21 rows of
-runs/signoff.csv, recorded by its sign-off run, and runs/release_2_1.rst).
+The clock reports pass in both modes: `func` insertion 3.083 ns, skew
+0.401 ns, SRAM clocks 0.306 ns ahead; scan shift insertion 3.188 ns, skew
+0.506 ns. Six of the eight own checks passed on run R2's layout; the
+grid and pad currents and the pad shares read the sign-off run's report,
+which is written at its end. The layout, sign-off run, clock reports
+and own checks ran in steps in one build folder, not as one `make -j4
+signoff` in a clean clone. The figures below that sign-off measures
+come from run R1 (the sic_chip_r21 rows of runs/signoff.csv) until run R2's
+verdict is in; the clock figures are run R2's.
 
 ## Release 2.0
 
@@ -119,10 +127,10 @@ whose command also rebuilds release 1.0's database and applies ECO 1).
 
 ## Targets and results
 
-Figures are of release 2.1 from run R1, with release 2.0's from run S1
+Clock figures are of release 2.1 from run R2, the others from run R1's sign-off (run R2's had not ended), with release 2.0's from run S1
 beside them.
 
-| target | specification | release 2.1 (run R1) | release 2.0 (run S1) | source |
+| target | specification | release 2.1 (runs R1 and R2) | release 2.0 (run S1) | source |
 |---|---|---|---|---|
 | tap updates per sample period | at least 16,384 | 16,384 | 16,384 | bench `workload` |
 | latency, last received byte to first output byte | at most 8 sclk cycles | 3 | 3 | bench, every traffic run |
@@ -138,8 +146,8 @@ beside them.
 | setup and hold slack, routed, extracted, every mode and corner | at least 0 | met: worst setup +0.339 ns, worst hold +0.081 ns | met: worst setup +0.287 ns, worst hold +0.090 ns | sign-off slack |
 | slew, capacitance and fanout | library and SDC limits | met in both modes at every corner | met | sign-off electrical |
 | clock-pin slew, typical corner, and port skew | at most 150 ps | met | met: 58.6 ps | sign-off clocks |
-| CLK insertion delay, slow corner, func / shift | at most 3.5 ns | 3.084 ns / 3.397 ns | 3.146 ns / 3.207 ns | flow/scripts/clock_report.tcl, extracted |
-| CLK skew over every register and SRAM clock pin, gated ones included, func / shift | at most 0.6 ns | 0.401 ns / **0.715 ns, missed** | 0.486 ns / 0.547 ns | same |
+| CLK insertion delay, slow corner, func / shift | at most 3.5 ns | 3.083 ns / 3.188 ns | 3.146 ns / 3.207 ns | flow/scripts/clock_report.tcl, extracted |
+| CLK skew over every register and SRAM clock pin, gated ones included, func / shift | at most 0.6 ns | 0.401 ns / 0.506 ns (0.715 ns on run R1, before the clock ECO) | 0.486 ns / 0.547 ns | same |
 | SRAM clocks ahead of the registers (R7) | about 0.3 ns | 0.306 ns on average | 0.307 ns | same |
 | static IR drop, VDD / VSS | at most 3% | 0.14% / 0.13% | 0.14% / 0.14% | sign-off ir |
 | grid current density | technology LEF limits | worst 31.6% of the Metal3 limit | 31.8% | own-currents |
@@ -167,18 +175,19 @@ interface.rst, doc/integration.rst, doc/processing.rst) with the sections
 that release 2.0 keeps, a test for each defect that fails on the RTL before
 the repair and passes after it, with a fault in the configuration for
 each, the crossing entries of the repaired reset structure, the entry
-reset bench with release 2.1's table, and run R1's layout, whose sign-off
-run gave the verdict above. The board timing sheet, the pad list and the
+reset bench with release 2.1's table, and release 2.1's layout (run R1 and
+the clock ECO of run R2), with both clock reports passing. The board timing sheet, the pad list and the
 pictures are written from release 2.1's layout.
 
 Open:
-- CLK skew in scan shift on release 2.1's layout is 0.715 ns, over the
-  target of 0.6 ns; the SPI registers' branch through the SPI clock
-  multiplexer is 0.19 ns later than in release 2.0. The flow taps that
-  multiplexer's test input by an estimate at the first clock tree. The fix
-  (a tap that brings the branch within the engines' range, then a new route
-  or a scripted clock ECO on the routed database, and sign-off again) has
-  not run.
+- Run R2's sign-off run had not ended (DRC running) when this was written,
+  so its verdict, the currents and pad-share own checks and its row in
+  runs/signoff.csv are not in; run R1's sign-off passed.
+- Release 2.0's flow still sizes the test-input spurs of the SPI clock
+  multiplexers on the placement estimate; release 2.1 corrects them by the
+  clock ECO on the routed database, with the buffers to remove named for
+  run R1's database, so a new run of the flow on other RTL would need the
+  stage's list measured again.
 - The layout, its sign-off run, the clock reports and the own checks ran in
   steps in one build folder. One uninterrupted `make -j4 signoff` in a clean
   clone has not run for release 2.1, and neither has its release run
@@ -230,10 +239,10 @@ which is the project's sign-off. Only its SIGNOFF PASS signs the design off.
 | `make pad-list` | doc/pads.rst from the final layout, checked against the pad table |
 | `make handoff` | release 2.1's hand-off package (GDS, views, pad list, board timing) with its manifest in build/handoff |
 | `make handoff-release-2.0` | release 2.0's hand-off package in build/handoff |
-| `make signoff` | release 2.1 from a clean checkout: the patched RTL, release 2.0's flow on it through the GDS, views, board timing sheet and pad list (build/r21/flow), the whole sign-off run of sic_chip_r21 with `--record`, the clock reports of both modes with their self-test, and the own checks on the final layout |
+| `make signoff` | release 2.1 from a clean checkout: the patched RTL, release 2.0's flow on it through the routed database (build/r21/flow), the clock ECO and the final stage, GDS, views, board timing sheet and pad list (build/r21/clock_eco), the whole sign-off run of sic_chip_r21 with `--record`, the clock reports of both modes with their self-test, and the own checks on the final layout |
 | `make signoff-release-2.0` | the same for release 2.0 alone, as run S1 ran it |
 | `make r21-sources` | the patched RTL and testbench of release 2.1 in build/r21 |
-| `make r21-layout` | release 2.1's layout through the GDS, route picture, views, board timing sheet and pad list |
+| `make r21-layout` | release 2.1's layout: release 2.0's flow through the routed database, the clock ECO (release_2_1/clock_eco.tcl), then the GDS, route picture, views, board timing sheet and pad list |
 | `make ci-function-r21` | lock, design and bench of sic_chip_r21 on the patched RTL |
 | `make r21-cell-count` | runs/cell_count_r21.rst, the patched RTL at two and four engines |
 | `make reset-phase` | the reset phase bench (tests/reset_phase) with Verilator alone on release 2.1's RTL at two and four engines; `make reset-phase-selftest` shows it failing on the RTL before the repair |
