@@ -190,13 +190,8 @@ extracted, slow corner, every register and SRAM clock pin of ``clk``::
    shift   latest u_core.u_spi_regs.write_data_hold[15]$_DFF_P_/CLK
 
 Both modes pass. The clock report's self-test failed as it must on run
-R1's first tree with a skew limit of 1 ps. The sign-off run below judged
-run R1's layout. A sign-off run of run R2's layout (``signoff run
-signoff/sic_chip_r21.toml --record`` at commit 7ff9abd, started at 00:50 on
-2026-12-30) had passed every check but DRC, which was still running, when
-this record was written: lvs 24 of 24, gatesim 24 of 24, mutants with the
-same survivors as run R1's (25 of 30 and 17 of 20 by the twelve runs
-alone), coverage 99.2% and 98.9%.
+R1's first tree with a skew limit of 1 ps. Both sign-off runs are below:
+run R1's layout first, then run R2's, which is release 2.1's.
 
 Own checks
 ----------
@@ -219,18 +214,20 @@ Own checks
    * - share of each core supply pad
      - PASS, 20.9% to 28.5% (12.5% to 37.5%)
 
-The table is run R1's. On run R2's layout, utilization (51.62%),
-TopMetal2 spacing (closest 6.600 um), unknown outputs (0 in 29,893 samples
-each) and scan shift (the same chains, 7,666 of 7,666 flops) passed; the
-currents and pad shares read the sign-off run's report.json, which is
-written at the run's end, and failed for want of it when started before.
+The table is run R1's. On run R2's layout all eight passed: utilization
+51.62%, TopMetal2 spacing closest 6.600 um, unknown outputs 0 in 29,893
+samples each, scan shift on the same chains (7,666 of 7,666 flops), grid
+worst 31.5% of the Metal3 limit, pad junction worst 13.8% (top VDD pad,
+Metal4), pad shares 20.9% to 28.5%. The currents and pad shares read the
+sign-off run's report.json, which is written at the run's end; started
+before it, they failed for want of it, and passed once it was there.
 
 The first run of the unknown-outputs check on the netlist read the final
 netlist, with its bond pads, which Icarus cannot compile, and failed; the
 check reads the synthesized netlist, as release 2.0's does, and passed.
 
-The sign-off run
-----------------
+Run R1's sign-off run
+---------------------
 
 ``signoff run signoff/sic_chip_r21.toml --record`` at commit 09629d8 on run
 R1's layout, in the same build folder, started at 17:42 and ended with exit status 0 after
@@ -289,6 +286,32 @@ R2's layout, with the GDS of SHA-256 29e62762... and the manifest of commit
 7ff9abd. The board timing sheet (every margin positive; the ECO moved port
 margins by 1 ps at most against run R1's) and the pad list were written
 from the same layout.
+
+Run R2's sign-off run
+---------------------
+
+``signoff run signoff/sic_chip_r21.toml --record`` at commit 7ff9abd on run
+R2's layout, in the same build folder, started at 00:50 on 2026-12-30
+while a CI dry run shared the machine for its first 41 minutes, and ended
+with exit status 0 at 03:27, of which DRC took 9,250 s::
+
+   PASS  slack        39 of 39 items passed, 250 s
+   PASS  ir           2 of 2 items passed, 1466 s
+   PASS  gatesim      24 of 24 items passed, 1495 s
+   PASS  mutants      2 of 2 items passed, 2351 s
+   PASS  lvs          24 of 24 items passed, 3218 s
+   PASS  drc          3 of 3 items passed, 9250 s
+           note: not counted: 760 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 111 s
+   figures: ... power_mw=36.741 ... setup_slack_ns=0.3389 hold_slack_ns=0.080626 ...
+   SIGNOFF PASS sic_chip_r21: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Mutants and coverage are as in run R1's run (the RTL is the same): 27 of 30
+and 18 of 20 with the extra benches, 25 of 30 and 17 of 20 by the twelve
+runs alone, the same survivors; lines 99.2%, branches 98.9%. Static IR drop
+was 0.14% on VDD and 0.13% on VSS. ``--record`` replaced the sic_chip_r21
+rows of runs/signoff.csv with this run's figures.
 
 What was not run or not checked
 -------------------------------

@@ -55,3 +55,4 @@ R1,5_2_repair,-0.030,-0.030,0.174,0.080,0,not run,not read,not read,release_2_1.
 R1,6_1_final,0.035,0.000,0.218,0.057,0,0 router markers,1183901,51.6,release_2_1.rst
 R1,sign-off,0.339,0.000,not read,0.081,0,0 DRC markers,1183901,51.6,release_2_1.rst
 R2,6_1_final,0.035,0.000,0.218,0.057,0,0 router markers,1183765,51.6,release_2_1.rst
+R2,sign-off,0.339,0.000,not read,0.081,0,0 DRC markers,1183765,51.6,release_2_1.rst

@@ -32,7 +32,7 @@ sic_chip_eco1,timed_endpoints,34362
 sic_chip_eco1,wire_length_um,5.754e+06
 sic_chip_r21,bench_latency_sclk,3
 sic_chip_r21,bench_tap_updates_per_sample,16384
-sic_chip_r21,cell_area_um2,1.1839e+06
+sic_chip_r21,cell_area_um2,1.18377e+06
 sic_chip_r21,core_area_um2,7.40711e+06
 sic_chip_r21,die_area_um2,1.18843e+07
 sic_chip_r21,excepted_endpoints,3650
@@ -40,8 +40,8 @@ sic_chip_r21,exceptions,28
 sic_chip_r21,hold_slack_ns,0.080626
 sic_chip_r21,max_delays_ns,9.76562
 sic_chip_r21,period_ns,9.76562
-sic_chip_r21,power_mw,36.7946
-sic_chip_r21,setup_slack_ns,0.338942
+sic_chip_r21,power_mw,36.7406
+sic_chip_r21,setup_slack_ns,0.338902
 sic_chip_r21,synth_cells,52403
 sic_chip_r21,timed_endpoints,34448
-sic_chip_r21,wire_length_um,5.61196e+06
+sic_chip_r21,wire_length_um,5.61189e+06

@@ -56,21 +56,19 @@ reaches through the SPI clock multiplexers, came about 0.3 ns after the
 other registers. Run R2, the clock ECO on run R1's routed database at
 commit 7ff9abd (`make r21-layout`), moved them 0.1 to 0.2 ns earlier. Its
 sign-off run, `signoff run signoff/sic_chip_r21.toml --record` at commit
-7ff9abd on run R2's layout in the same build folder, had passed every check
-but DRC (lock, design, bench, coverage, mutants, slack, electrical, power,
-routing, ir, gatesim, lvs and the rest) when this was written; its DRC was
-still running, so run R2 has no verdict here yet and runs/signoff.csv holds
-run R1's rows.
+7ff9abd on run R2's layout in the same build folder, started at 00:50 and
+ended with exit status 0 after 2 h 36 min, of which DRC took 9,250 s (on a
+machine that also ran a CI dry run), and gave:
+
+    SIGNOFF PASS sic_chip_r21: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 The clock reports pass in both modes: `func` insertion 3.083 ns, skew
 0.401 ns, SRAM clocks 0.306 ns ahead; scan shift insertion 3.188 ns, skew
-0.506 ns. Six of the eight own checks passed on run R2's layout; the
-grid and pad currents and the pad shares read the sign-off run's report,
-which is written at its end. The layout, sign-off run, clock reports
+0.506 ns. The eight own checks passed on run R2's layout. The layout, sign-off run, clock reports
 and own checks ran in steps in one build folder, not as one `make -j4
-signoff` in a clean clone. The figures below that sign-off measures
-come from run R1 (the sic_chip_r21 rows of runs/signoff.csv) until run R2's
-verdict is in; the clock figures are run R2's.
+signoff` in a clean clone. The figures below come from run R2 (the
+sic_chip_r21 rows of runs/signoff.csv, recorded by its sign-off run, and
+runs/release_2_1.rst).
 
 ## Release 2.0
 
@@ -127,10 +125,10 @@ whose command also rebuilds release 1.0's database and applies ECO 1).
 
 ## Targets and results
 
-Clock figures are of release 2.1 from run R2, the others from run R1's sign-off (run R2's had not ended), with release 2.0's from run S1
+Figures are of release 2.1 from run R2, with release 2.0's from run S1
 beside them.
 
-| target | specification | release 2.1 (runs R1 and R2) | release 2.0 (run S1) | source |
+| target | specification | release 2.1 (run R2) | release 2.0 (run S1) | source |
 |---|---|---|---|---|
 | tap updates per sample period | at least 16,384 | 16,384 | 16,384 | bench `workload` |
 | latency, last received byte to first output byte | at most 8 sclk cycles | 3 | 3 | bench, every traffic run |
@@ -139,7 +137,7 @@ beside them.
 | frame after 4m dropped entries | late, output d | late, output d (case `drop_burst`) | takes an older entry's prediction | bench; fault `stale_prediction` |
 | FIFO reset with one side's synchronizer one edge late | at most one late frame, then cancelled | none late at 20 offsets | all later frames late at offset -5 | tests/release_skew, extra bench; fault `split_fifo_reset` |
 | sample-port outputs under a RESET-bit reset | change only after a rising sclk edge | no change between edges in 28 trials of each run | 16 changes between edges in each run | tests/reset_phase, extra bench; fault `sclk_reset_unsynchronized` |
-| power, func workload, typical corner | at most 49 mW (release 2.0's goal) | 36.8 mW | 37.2 mW | sign-off power, goal `power_mw` |
+| power, func workload, typical corner | at most 49 mW (release 2.0's goal) | 36.7 mW | 37.2 mW | sign-off power, goal `power_mw` |
 | engine clock edges in every pass set and clear | exactly as doc/power.rst gives them | every window exact, two seeds | every window exact | gated edge bench, extra bench |
 | bench on the synthesized and final netlists | every run passes | 24 of 24 | 24 of 24 | sign-off gatesim |
 | final netlist against the RTL | every register | passes (47 of 25,865 points on random cycles) | passes (47 of 25,832) | sign-off rtl |
@@ -150,7 +148,7 @@ beside them.
 | CLK skew over every register and SRAM clock pin, gated ones included, func / shift | at most 0.6 ns | 0.401 ns / 0.506 ns (0.715 ns on run R1, before the clock ECO) | 0.486 ns / 0.547 ns | same |
 | SRAM clocks ahead of the registers (R7) | about 0.3 ns | 0.306 ns on average | 0.307 ns | same |
 | static IR drop, VDD / VSS | at most 3% | 0.14% / 0.13% | 0.14% / 0.14% | sign-off ir |
-| grid current density | technology LEF limits | worst 31.6% of the Metal3 limit | 31.8% | own-currents |
+| grid current density | technology LEF limits | worst 31.5% of the Metal3 limit | 31.8% | own-currents |
 | supply pad current | technology LEF limits on the pad's rails, strap and ring | worst 13.8% (8.72 mA on the top VDD pad, Metal4 rail) | worst 14.0% | own-currents |
 | share of each net's current on each core supply pad | 12.5% to 37.5% | 20.9% to 28.5% | 20.9% to 28.6% | own-pad-shares |
 | scan shift through every chain, final netlist | all-ones and alternating patterns | passes, 7,666 of 7,666 flops on the chains | passes, 7,655 | own-scan-shift |
@@ -176,13 +174,11 @@ that release 2.0 keeps, a test for each defect that fails on the RTL before
 the repair and passes after it, with a fault in the configuration for
 each, the crossing entries of the repaired reset structure, the entry
 reset bench with release 2.1's table, and release 2.1's layout (run R1 and
-the clock ECO of run R2), with both clock reports passing. The board timing sheet, the pad list and the
+the clock ECO of run R2), whose sign-off run gave the verdict above, with
+both clock reports and the own checks passing. The board timing sheet, the pad list and the
 pictures are written from release 2.1's layout.
 
 Open:
-- Run R2's sign-off run had not ended (DRC running) when this was written,
-  so its verdict, the currents and pad-share own checks and its row in
-  runs/signoff.csv are not in; run R1's sign-off passed.
 - Release 2.0's flow still sizes the test-input spurs of the SPI clock
   multiplexers on the placement estimate; release 2.1 corrects them by the
   clock ECO on the routed database, with the buffers to remove named for
@@ -209,7 +205,9 @@ Open:
   run pass with the engine clock enable one cycle late or one cycle early;
   only the assertions and the gated edge bench catch them.
 
-CI (`.ci/run`, `make ci`) passed in a clean clone of commit fc6b1bc, with
+CI (`.ci/run`, `make ci`) passed in a clean clone of commit 7ff9abd, with
+the clock ECO, with an empty HOME in 41 min 20 s on a machine loaded by the
+sign-off run, and before that in a clean clone of commit fc6b1bc, with
 release 2.1's tests, with an empty HOME in 46 min 36 s, on a machine loaded
 by the layout and sign-off runs, and in a clean clone of commit 5f11654,
 with release 2.1's sign-off records, in 28 min 30 s; release 2.0's commits
