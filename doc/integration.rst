@@ -9,19 +9,19 @@ up and watches it over an SPI register port. This guide gives what the board
 and the firmware must provide. The exact behaviour at the ports and registers
 is specified in :doc:`interface`, and the arithmetic in :doc:`processing`.
 
-The project's sign-off run of release 2.0's layout (run S1) gives SIGNOFF
-PASS, and no figure of the chip itself misses its limit. At a release the
-sign-off command does not count the bench's extra runs, so the release run
-fails on one item, the share of injected design faults that the bench's
-twelve short runs alone catch (:doc:`release`). Figures below come from
-run S1, and the open items are listed at the end. Release 2.0 stops each
-tap engine's clock between pass sets (:doc:`power`), which changes nothing
-at the pins, so the pinout of release 1.2 holds. The pad list and the
-board timing sheet are written from release 2.0's layout. Release 2.1 adds
-three registers and repairs three behaviours of the sample ports (see
-Firmware on release 2.1 below). It is laid out anew with release 2.0's flow
-and has not run to sign-off yet, so every figure in this guide is release
-2.0's.
+This guide is of release 2.1, which adds three registers to release 2.0
+and repairs three behaviours of its sample ports (see Firmware on release
+2.1 below), laid out anew with release 2.0's flow and finished by a clock
+ECO (:doc:`release`). The project's sign-off run of release 2.1's layout
+(run R2) gives SIGNOFF PASS, and no figure of the chip itself misses its
+limit. At a release the sign-off command does not count the bench's extra
+runs, and the bench's twelve short runs alone catch too few of the injected
+design faults, so a release run would fail on that item; none has been made
+for release 2.1. Every figure below is release 2.1's, from run R2, unless it
+names another release, and the open items are listed at the end. Release
+2.0 stops each tap engine's clock between pass sets (:doc:`power`), which
+changes nothing at the pins, so the pinout of release 1.2 holds. The pad
+list and the board timing sheet are written from run R2's layout.
 
 Pinout
 ------
@@ -132,10 +132,10 @@ separate sources. The sample rate is set by the receive frames, not by
 Hold uncertainty is 50 ps on every clock. ``spi_sck`` idles low and runs
 only during transactions. A pass set takes at most 8,400 ``clk`` cycles
 (82 us), so a receive frame that follows the previous one sooner than that
-finds no prediction ready and leaves uncancelled. ``sclk`` may stop only while at most four pass
-sets are still to finish, for example from one pass set (8,400 ``clk``
-cycles) after the last output frame. Otherwise reset the SCLK domain with
-RESET bit 1 once ``sclk`` runs again.
+finds no prediction ready and leaves uncancelled. ``sclk`` may stop only
+while at most three pass sets are still to finish, for example from one
+pass set (8,400 ``clk`` cycles) after the last output frame. Otherwise
+reset the SCLK domain with RESET bit 1 once ``sclk`` runs again.
 
 Resets
 ------
@@ -396,7 +396,7 @@ most significant byte first.
 The first output byte is launched at the third ``sclk`` edge after the edge
 that captures the last received byte, within the limit of 8. The bench's
 workload run measured 3 cycles, on the RTL and on the final netlist of run
-S1. A missing or doubled
+R2. A missing or doubled
 reference frame, a broken-off frame and a late prediction each set a STATUS
 bit. :doc:`interface` gives the frame rules in full.
 
@@ -405,7 +405,7 @@ Board timing
 
 The timing of the chip assumes the board drivers and loads below at every
 port, and the budgets are taken at the pads. The setup, hold and
-clock-to-output that the layout of run S1 achieves at each pad, at both
+clock-to-output that the layout of run R2 achieves at each pad, at both
 corners, are in :doc:`board_timing`, where every margin is positive.
 
 .. list-table::
@@ -466,41 +466,41 @@ corner, so the tester strobe stands late in the cycle.
 Power and IR drop
 -----------------
 
-Power comes from the sign-off power check on the final netlist of run S1 with
+Power comes from the sign-off power check on the final netlist of run R2 with
 its extracted parasitics, at the typical corner (1.20 V, 25 C) in functional
 mode. Its activity comes from the bench's workload run. After a reset and a
 write of STEP, nine sample periods of 125 us carry a QPSK transmit reference
 and a multipath echo of it on every channel (direct path gain 0.8), with
-``clk`` at 102.4 MHz, ``sclk`` at 25.6 MHz and SPI reads of the two counters
-in eight of the periods, 1.15 ms in all. Each engine's clock is stopped
-between pass sets, about a third of the run (:doc:`power`). The IR drop is
-the static drop at that power.
+``clk`` at 102.4 MHz, ``sclk`` at 25.6 MHz, SPI reads of the two counters
+in eight of the periods and a read of RANGE at the end, 1.16 ms in all.
+Each engine's clock is stopped between pass sets, about a third of the run
+(:doc:`power`). The IR drop is the static drop at that power.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run S1
+     - run R2
      - limit
      - source
    * - total power
-     - 37.2 mW (release 1.2: 57.6 mW)
+     - 36.7 mW (release 2.0: 37.2 mW, release 1.2: 57.6 mW)
      - 49 mW
      - sign-off power
    * - clock network
-     - 16.3 mW
+     - 16.2 mW
      -
      - sign-off power
    * - registers
-     - 13.3 mW
+     - 13.2 mW
      -
      - sign-off power
    * - SRAMs
-     - 6.4 mW
+     - 6.2 mW
      -
      - sign-off power
    * - other logic and pads
-     - 1.2 mW
+     - 1.1 mW
      -
      - sign-off power
    * - static IR drop, VDD
@@ -508,15 +508,15 @@ the static drop at that power.
      - 3%
      - sign-off ir
    * - static IR drop, VSS
-     - 0.14% (1.6 mV)
+     - 0.13% (1.6 mV)
      - 3%
      - sign-off ir
    * - current of the worst core supply pad
-     - 8.9 mA, 14.0% of its Metal4 rail's DC limit
+     - 8.7 mA, 13.8% of its Metal4 rail's DC limit
      - technology DC limits
      - own current check
    * - grid current density
-     - 31.8% of the Metal3 limit, the worst layer
+     - 31.5% of the limit on Metal3 and on Metal5, the worst layers
      - technology DC limits
      - own current check
 
@@ -524,33 +524,37 @@ The power is one total over every cell, SRAM and pad, and the report does
 not split it between the core and I/O supplies. Only the typical corner was
 run for power. Every edge of the die has one core supply pair with straps
 of its own to the core ring, and each core supply pad carries 20.9% to
-28.6% of its net's current.
+28.5% of its net's current.
 
 Known misses
 ------------
 
-No figure of the chip misses its limit on run S1: setup and hold are met in
-both modes at every corner (worst setup +0.287 ns, worst hold +0.090 ns),
+No figure of the chip misses its limit on run R2: setup and hold are met in
+both modes at every corner (worst setup +0.339 ns, worst hold +0.081 ns),
 and so are the clock checks, slew, capacitance and fanout, DRC and LVS.
 
-The bench catches 26 of 30 design faults injected into the RTL (at least
-26) in run S1, with its two extra benches counted: the long-history run,
-which replays 2,080 sample periods so that the second tap engine's half of
-the reference history holds nonzero samples, and the gated edge bench,
-which counts the engine clock's edges. The project's sign-off does not
-count extra benches at a release, and the twelve runs of the bench alone
-catch 24 of 30, so the release run fails on this item (:doc:`release`).
-The extra benches were not run on the netlists. Five of the faults that
-stay uncaught change bits that no input can bring to a pin, and one needs
-a reference of a few LSB over many periods (tb/README.rst).
+The bench catches 27 of 30 design faults injected into the RTL (at least
+26) and 18 of 20 injected into its control logic (at least 14) in run R2,
+with its five extra benches counted: the long-history run, which replays
+2,080 sample periods so that the second tap engine's half of the reference
+history holds nonzero samples, the gated edge bench, which counts the
+engine clock's edges, and the entry reset, reset phase and release skew
+benches, which apply RESET-register resets at many offsets around frame
+entries and output frames. The project's sign-off does not count extra
+benches at a release, and the twelve runs of the bench alone catch 25 of 30
+and 17 of 20, so a release run would fail on the first item
+(:doc:`release`). The extra benches were not run on the netlists. Four of
+the five faults that stay uncaught change bits that no input can bring to a
+pin, and one needs a reference of a few LSB over many periods
+(tb/README.rst).
 
 Hand-off files
 --------------
 
-``make handoff`` copies the files below from release 2.0's layout into
-build/handoff, with a manifest that gives each file's generator, the commit
-checked out when the package was made, and its SHA-256. An earlier
-release's package is built from its own commit.
+``make handoff`` copies the files below from release 2.1's layout, run R2
+in build/r21/clock_eco, into build/handoff, with a manifest that gives each
+file's generator, the commit checked out when the package was made, and its
+SHA-256. An earlier release's package is built from its own commit.
 
 .. list-table::
    :header-rows: 1

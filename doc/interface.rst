@@ -197,7 +197,7 @@ Both FIFOs are four entries deep. A pass set starts only after the previous
 one has finished, so entries wait in the frame FIFO when frames arrive closer
 than a pass set. The prediction FIFO cannot fill while ``sclk`` runs,
 because the SCLK side drops every prediction but the one that it expects.
-``sclk`` may stop only while at most four pass sets are still to finish, for
+``sclk`` may stop only while at most three pass sets are still to finish, for
 example from one pass set (8,400 ``clk`` cycles) after the last output frame.
 Otherwise reset the SCLK domain with RESET bit 1 once ``sclk`` runs again.
 
@@ -598,7 +598,9 @@ the entry be written before the write side enters reset, and a reset
 asserted later finds the entry in the FIFO. In both cases the entry is lost
 with the flags that it carries unless the CLK side has already taken it. The
 CLK side is in reset from the request's ``clk`` edge, so it cannot take the
-entry then. An idle CLK side takes an entry at the third ``clk`` edge after it is written
+entry then. When the frame FIFO is full, the write side still reads it as
+full in those two cycles. The entry is then dropped, and its waiting flags
+stay for the next written entry. An idle CLK side takes an entry at the third ``clk`` edge after it is written
 (the fourth at some phases), and STATUS takes its flags at the next edge
 (RANGE, in release 2.1, one edge later). The register file asserts a RESET
 bit 0 reset at the fifth ``clk`` edge after the 24th rising edge of
