@@ -246,9 +246,9 @@ R1's layout, in the same build folder, started at 17:42 and ended with exit stat
 The mutants check of that run caught 27 of 30 over all modules and 18 of 20
 in control logic with the extra benches, and 25 of 30 and 17 of 20 with the
 twelve runs alone, which is what a release counts. The survivors are the
-three and two that it names (bit 3 of the engine's rounded prediction
-before its shift, the history write stuck at 1 in the clear, the step
-register without reset, bit 1 of the normalizer's power gain, and the
+three and two that it names (bit 3 of the Q part of the engine's rounded
+increment before its shift, the history write stuck at 1 in the clear, the
+step register without reset, bit 1 of the normalizer's power gain, and the
 reference SRAM's enable stuck at 1). runs/signoff.csv holds the run's
 figures as ``--record`` wrote them. Static IR drop was 0.14% on VDD and
 0.13% on VSS.
